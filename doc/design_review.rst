@@ -1,0 +1,82 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time by reading the plan and the
+requirements after the first review's fixes were in. Each row gives the
+failing case, its severity, the fix now in the specification, and the run or
+check that covers it. Run names are the testbench's ``+test=`` runs; "model"
+is the protocol model (``make model``).
+
+First review
+------------
+
+===== ======== ================================================ =============================================== ==========================================
+Id    Severity Failing case                                     Fix                                             Covered by
+===== ======== ================================================ =============================================== ==========================================
+R1    serious  A FILL waits behind a pixel that is held after   Credits and MSHRs are reserved when the quad is model (deadlock); ``misses``
+               its lookup for an MSHR or a queue credit, so     accepted, so nothing after decode ever waits
+               no lane releases and no MSHR frees (deadlock)    for them
+R2    serious  An MSHR is reused while a pixel in a lane's      Joins only until the fill is written; each lane model (ownership); ``replay``
+               pipeline still refers to it, or a lookup after   counts references from its input register to
+               the fill joins it                                the queue read and releases at zero
+R3    serious  A 16:1 pixel takes 8 expander cycles, and the    The lane channel is valid/ready and nothing     ``aniso16``
+               next pixels are lost                             that blocks it waits for a fill
+R4    serious  Four lines of one bank, with fills arriving,     10-register path, fills take a bank only when   every run asserts the bound;
+               exceed 15 cycles                                 free or after 4 cycles, XOR bank hash           ``conflicts``
+R5    serious  One miss holds every later hit of the lane       Provisional taps at once, replay or confirm     ``misses``, ``replay``
+                                                                later; hits never wait
+R6    serious  Valid bits in SRAM and closed clock gates leave  Valid bits in flip-flops, SRAM enables off      four-state simulation; ``scan``
+               control state unknown after reset                under ``scan_en``, gates open in reset
+R7    serious  A fill answered after a core reset is written    Fill responder on ``rst_core_n``; port outputs  ``resets``
+               for a reused MSHR; a port takes a transfer in    closed from registers before the logic enters
+               the first edge of a reset                        reset (see second review, case 4)
+R8    serious  SRAM power over 3 and 4 mW when clocked every    SRAM clocks gated in the wrappers, last-line    own SRAM power check on the workload's
+               cycle                                            registers, replay SRAMs idle on hits            power run
+R9    serious  Weight-sum loop held the multipliers             Products and carry-save sum one stage earlier;  lane placed timing at SS
+                                                                only the 16-bit add and select in the loop
+R10   serious  Tap budget is 371 ps and the lanes' registers    Tree balanced to the lanes' insertion delay     flat timing; sign-off clocks check
+               are the latest in the die
+R11   minor    Sensor hold on ``trim``/``en`` at FF             Falling-edge launch                             sign-off timing at FF
+R12   minor    Top chains mixing clocks shift across skew       One domain per chain                            scan shift simulation; shift timing
+R13   minor    ``pm_trip`` acts on a stale reading              Reading-valid bit cleared by disable and        ``registers``, ``resets``
+                                                                sensor reset
+R14   minor    After one domain's reset its configuration      Fabric side sends the configuration again       ``resets``, ``reset_min``
+               copy is at defaults
+R15   minor    ``REWEIGHT_UNITS`` below 4 misses 4.5 Gpixels/s  Keep 4 unless the lane is far over its size     trial synthesis record
+R16   minor    Rotated SRAMs lose their grid connection         SRAMs upright (R0 or MY)                        floorplan check; sign-off grid and macros
+R17   minor    Lane 0 lies west of the cmap                     Lane 0's pin group at the cmap's west end       first global route's congestion
+R18   minor    Single-cut via stack on ``VDD_SNS`` drops 7.4%   Via arrays of at least 8 cuts a level           sign-off ir at the top
+R19   minor    Side-by-side replay SRAMs face pins to backs     Stacked along one edge                          floorplan check
+===== ======== ================================================ =============================================== ==========================================
+
+Second review
+-------------
+
+===== ======== ================================================ =============================================== ==========================================
+Id    Severity Failing case                                     Fix                                             Covered by
+===== ======== ================================================ =============================================== ==========================================
+S1    serious  After an invalidate, a miss of a line joins an   An invalidate closes every pending MSHR to      model (data); ``invalidate``
+               MSHR requested before it and gets the stale      joins; later misses take a new MSHR
+               value
+S2    serious  An accepted all-hit quad waits at decode for     Worst-case MSHRs and credits are reserved at    every run asserts the bound;
+               free MSHRs (memory latency), or behind an        acceptance, 16 MSHRs keep one quad a cycle,     ``conflicts``, ``misses``
+               earlier quad's bank conflicts (16 cycles)        and ``quad_ready`` is withheld unless the quad
+                                                                can start decode within one cycle and the
+                                                                lanes' expansion backlog fits the bound
+S3    serious  Under a hit every cycle a resolved pixel never   A lane with a resolved head raises a hold; the  ``replay``; model (deadlock)
+               replays; with 100 queued pixels a hit waits 36   cmap stops accepting quads, drains, and grants
+               cycles for replays                               the lane the expander; accepted hits never wait
+S4    serious  The raw reset drives handshake outputs           Resets are synchronized on assertion too; port  ``resets``, ``reset_min``
+               asynchronously, so neighbours can see a          outputs close from registers, then the logic
+               half-taken transfer                              enters reset
+S5    serious  After a core reset alone, quads are processed    ``quad_ready`` stays 0 until the fabric side    ``resets``
+               with reset configuration before the programmed   has sent CTRL again and the core has applied it
+               one returns
+===== ======== ================================================ =============================================== ==========================================
+
+The fixes S2 and S3 change the plan: 16 MSHRs instead of 8, reservation at
+acceptance instead of decode, and the hold and GRANT exchange in place of
+the rule that replays take the expander when the queue is more than half
+full. S4 replaces the raw reset's direct gating of the ports. These changes
+are in the specification and went through the same review questions.

@@ -1,0 +1,185 @@
+Kariba-TEX design plan
+======================
+
+Kariba-TEX is the residency-map min-LOD clamp gatherer of the texture
+processor, one per shader cluster. It takes a quad of four pixels a cycle
+from the LOD unit, looks up the resident minimum level of each pixel's
+region in a clamp-map cache, and sends each pixel's bilinear taps, clamped
+to that level and reweighted, to texel fetch. It is built in ASAP7 at
+1.125 GHz as a top level with two kinds of hardened partition. This
+document is the specification of the implementation: its structure,
+pipeline, memories, clocks, floorplan and power, and the sizes and margins
+derived from them. What is seen at the ports and registers is in the
+interface specification.
+
+Levels
+------
+
+============================== =========== ====== ================ ==========================================
+Level                          Module      Copies Cells (estimate) Holds
+============================== =========== ====== ================ ==========================================
+top                            ktex_top    1      12,000 own       AHB-Lite registers, crossings, counters,
+                                                                   sensor interface, resets, fill buffers;
+                                                                   the sensor ``u_sensor``
+decoder and cache partition    ktex_cmap   1      20,000           decode, four banks (4 x fakeram_256x64,
+                                                                   4 x fakeram7_256x32), 16 MSHRs, fill path
+lane partition                 ktex_lane   4      20,000 each      expander, clamp, reweight units, replay
+                                                                   queue (2 x fakeregfile_128x64)
+============================== =========== ====== ================ ==========================================
+
+The measured counts of each synthesis are in the run records.
+
+Pipeline
+--------
+
+A quad's four pixels go to the four lanes, pixel i to lane i. On a hit a
+pixel passes ten registers from the quad link to its tap port.
+
+======== ===== ==========================================================================
+Register Level Work before it
+======== ===== ==========================================================================
+1        cmap  input register with a two-entry skid; decode in the same cycle (line,
+               bank hash, index, tag, merge of equal lines, bank conflicts)
+2        cmap  tag and data SRAM read (the SRAM's own address register), or the bank's
+               last-line register
+3        cmap  valid and tag compare, MSHR compare, min-LOD select, message to lane i
+4        lane  input register (the partition crossing)
+5, 6     lane  footprint expansion, two probes a cycle
+7        lane  bias and clamp of the LOD, level pair, trilinear weights
+8        lane  tap coordinates and bilinear fractions; reweight products and their
+               carry-save sum
+9        lane  running weight sum (16-bit add and last-tap select) and tap format
+10       lane  output register at the north edge
+======== ===== ==========================================================================
+
+Each lane has ``REWEIGHT_UNITS`` = 4 reweight units, so it issues the four
+taps of a trilinear 2:1 anisotropic pixel in one cycle, and the block
+issues one quad a cycle: 4 pixels x 1.125 GHz = 4.5 Gpixels/s. With 3 or 2
+units the rate falls to 3.375 or 2.25 Gpixels/s, so 4 is kept.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The hit latency bound is 15 cycles. The path takes 10, which leaves 5 for
+everything a pixel can wait for after it is accepted.
+
+Memories
+--------
+
+=================== ===== ===================== ====================================================
+Macro               Count Where                 Use
+=================== ===== ===================== ====================================================
+fakeram_256x64      4     cmap, one per bank    256 lines of eight 4.4 min-LOD values
+fakeram7_256x32     4     cmap, one per bank    the tag of each line (19 bits used)
+fakeregfile_128x64  8     lane, two per lane    replay queue, 128 entries of 128 bits
+=================== ===== ===================== ====================================================
+
+Each macro sits behind a wrapper of ours (``ktex_sram_256x64``,
+``ktex_sram_256x32``, ``ktex_rf_128x64``) that gates its clock from the
+access enable and holds its enables low in scan shift. The kit's views of
+these macros are typical-only, so every timing and power figure that rests
+on them is an estimate, and timing carries a 10% derate on them. The
+256x32 model is an empty stub and the register file model has the wrong
+ports, so we simulate with our own models of all three.
+
+SRAM power
+~~~~~~~~~~
+
+The Liberty gives each clock pin 1.345 pJ an edge. A clock pin toggled
+every cycle therefore costs 1.345 pJ x 2 x 1.125 GHz = 3.03 mW, which is
+over the 3 mW limit of a 256-word SRAM once leakage is added, and a
+register file with two clock pins would draw 6.05 mW against its 4 mW. The
+wrappers gate each clock pin from its enable, so the power follows the
+access rate. A bank is read only when a lookup misses its last-line
+register, and the replay register files are idle while lookups hit. In the
+workload the data and tag SRAMs of a bank must be read on fewer than about
+95% of cycles, and the replay files almost never.
+
+Clocks
+------
+
+========== ============ ====================================================
+Clock      Frequency    Domain
+========== ============ ====================================================
+clk_core   1.125 GHz    cmap, lanes, the top's core registers
+clk_fab    500 MHz      AHB-Lite slave and registers
+clk_sns    100 MHz      sensor and its capture registers
+========== ============ ====================================================
+
+The clocks are asynchronous to each other and every crossing uses a
+handshake of two-flop synchronizers. The core clock enters at the south
+edge and its top-level trunk runs along the horizontal channel to the
+lanes' clock pins (south edge centre), the cmap's (north edge centre) and
+the top's register groups. The tree is balanced to the lanes' insertion
+delay, because the lanes' registers are the last to be clocked and the tap
+outputs have only 371 ps of the cycle (888 ps less the 490 ps budget and
+27 ps of uncertainty).
+
+Resets
+------
+
+Each domain's reset input passes through a two-stage synchronizer on
+assertion as well as release. The first synchronized edge closes the
+domain's port outputs from registers, and the logic enters reset one edge
+later, so no port takes a transfer while the logic behind it is in reset
+and no port output changes between clock edges. The partitions receive
+the core reset through one more register and use it synchronously,
+because no ASAP7 scan flip-flop has an asynchronous reset. In scan mode
+the synchronizers are bypassed.
+
+The minimum reset length of 40 ns is set by the slowest clock that must see
+each reset. A sensor reset must reach the fabric side so that it sends the
+sensor configuration again, and a core reset must reach it so that it sends
+CTRL again. 40 ns is four ``clk_sns`` cycles, enough for the sensor domain's
+two synchronizer stages and its capture registers, and 20 ``clk_fab``
+cycles, enough for the fabric side to see either reset.
+
+Modes
+-----
+
+========== ========= =========== =============================================
+Mode       scan_en   scan_mode   Clocks
+========== ========= =========== =============================================
+func       0         0           as above
+shift      1         1           every clock at 100 MHz
+========== ========= =========== =============================================
+
+Each level has four scan chains. At the top two chains are on
+``clk_core``, one on ``clk_fab`` and one on ``clk_sns``, so no chain
+crosses domains, and the partitions' chains pass through, giving 24 in all.
+Clock gates are ``ICGx1`` cells with their test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The outline is about 236 x 196 um until the partitions' routed sizes set it
+at RTL freeze. Data flows north: quads enter at the south edge into the
+cmap, the cmap-to-lane buses cross a 10 um horizontal channel, and the four
+lanes sit in a row along the north edge with their tap ports above them.
+The fill port, AHB-Lite and the trip flag leave on the west edge from the
+top's west region beside the cmap.
+
+The sensor sits in the horizontal channel, centred under the channel
+between lane 1 and lane 2. Its 4 um halo reaches into the lower corners of
+lanes 1 and 2 and the top edge of the cmap, so each lane carries a 6 x 4 um
+placement blockage in both lower corners and the cmap a 22 x 4 um one.
+
+In the cmap, each bank is a data SRAM (MY) and a tag SRAM (R0) with their
+pin edges facing each other across the bank's lookup logic. In each lane
+the two replay SRAMs are stacked along one side edge with their pins
+toward the logic. SRAMs stay upright (R0 or MY), because a rotated macro
+turns its M4 supply stripes parallel to the M5 straps.
+
+Power
+-----
+
+Partitions have M1 and M2 rails, M5 and M6 straps, and their supply pins on
+M6. The top adds M7 straps that drop onto the partitions' M6 straps, and
+M8 and M9 straps that carry power only. The static drop limit of 2.5% per
+rail is shared out as 0.5% inside each partition and 2.0% at the top,
+because the drops of the two levels add.
+
+``VDD_SNS`` comes from one dedicated bump over the sensor and drops to its
+pins through via arrays. At 1.5 mA, 2% of 0.7 V allows 14 mV, or 9.3 ohm in
+all. The design review found that a stack of single cuts would drop 7.4%,
+so each via level uses an array of at least 8 cuts.
