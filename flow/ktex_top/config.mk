@@ -1,0 +1,31 @@
+# Top level
+
+export DESIGN_NAME = ktex_top
+export DESIGN_NICKNAME = ktex_top
+include flow/common/common.mk
+
+# partitions and sensor, as macros with their own views
+LANE_VIEWS ?= $(KTEX_BUILD)/ktex_lane/views
+CMAP_VIEWS ?= $(KTEX_BUILD)/ktex_cmap/views
+SENSOR_VIEWS ?= macros/tdsensor
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/ktex_lane.lef $(CMAP_VIEWS)/ktex_cmap.lef $(SENSOR_VIEWS)/tdsensor.lef
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/ktex_lane_ss.lib $(CMAP_VIEWS)/ktex_cmap_ss.lib $(SENSOR_VIEWS)/tdsensor_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/ktex_lane_ff.lib $(CMAP_VIEWS)/ktex_cmap_ff.lib $(SENSOR_VIEWS)/tdsensor_ff.lib
+
+# floorplan: the outline, partitions, sensor and pins all follow from the
+# partitions' abstracts
+export PRE_FLOORPLAN_TCL = flow/ktex_top/outline.tcl
+export FOOTPRINT_TCL = flow/ktex_top/pins.tcl
+export POST_FLOORPLAN_TCL = flow/ktex_top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = flow/ktex_top/macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export KTEX_MACRO_HALO = 1.0
+export TAPCELL_TCL = flow/ktex_top/tapcell.tcl
+export PDN_TCL = flow/ktex_top/pdn.tcl
+export POST_PDN_TCL = flow/ktex_top/supply_pins.tcl
+
+# routing: the partitions end at M6, the top at M7, and M8 and M9 carry power
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
