@@ -1,0 +1,20 @@
+// Reset synchronizer, two stages on assertion and on release
+module ktex_reset_sync (
+  input  logic clk,
+  input  logic reset_in_n,
+  input  logic scan_mode,
+  output logic reset_out_n
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= reset_in_n;
+    second_stage <= first_stage;
+  end
+
+  // Bypassed in scan mode so that the reset input controls the domain directly
+  assign reset_out_n = scan_mode ? reset_in_n : second_stage;
+
+endmodule
