@@ -1,9 +1,9 @@
 // Decoder and clamp-map cache partition
 //
-// Quads are captured into a skid and decoded into at most one lookup per bank
-// a cycle (register 1). Each bank reads its tag and data SRAMs (register 2),
-// and in the next cycle the hit, the min-LOD word and the MSHR outcome are
-// formed and written toward the lanes (register 3). Misses take MSHRs whose
+// Quads go from the pins straight into a skid and are decoded into at most
+// one lookup per bank a cycle (register 1). Each bank reads its tag and data
+// SRAMs (register 2), and in the next cycle the hit, the min-LOD word and the
+// MSHR outcome are formed and written toward the lanes (register 3). Misses take MSHRs whose
 // fill requests and responses run in allocation order, and a written fill is
 // sent to every lane as a FILL behind the pixels that looked it up before.
 // Quads are admitted only with MSHRs, replay credits and lane capacity
@@ -115,16 +115,17 @@ module ktex_cmap
   logic accept;
   logic captured;
   logic incoming_two_lines;
-  logic incoming_three_lines;
-  logic [LANES-1:0][2:0] incoming_aniso;
-  logic [3:0] decode_backlog;
+  logic incoming_wide;
+  logic [2:0] backlog_within;
   logic [2:0] merged_return;
   logic [3:0] quad_sequence;
+  logic [LANES-1:0][2:0] captured_aniso;
   logic [BANKS-1:0] bank_needed;
   logic [BANKS-1:0] bank_stolen;
+  logic write_forced;
   logic [BANKS-1:0] lookup_valid;
-  logic [BANKS-1:0][LINE_ADDR_BITS-1:0] lookup_line;
-  logic [BANKS-1:0][1:0] lookup_first;
+  logic [BANKS-1:0][LANES-1:0] lookup_leader;
+  logic [LANES-1:0][LINE_ADDR_BITS-1:0] pixel_line;
   logic [LANES-1:0] pixel_valid;
   logic [LANES-1:0][FIELD_BITS-1:0] pixel_fields;
   logic [LANES-1:0][2:0] pixel_word;
@@ -139,16 +140,17 @@ module ktex_cmap
     .quad_ready           (quad_ready),
     .accept               (accept),
     .incoming_two_lines   (incoming_two_lines),
-    .incoming_three_lines (incoming_three_lines),
-    .incoming_aniso       (incoming_aniso),
-    .decode_backlog       (decode_backlog),
+    .incoming_wide        (incoming_wide),
+    .backlog_within       (backlog_within),
     .merged_return        (merged_return),
     .quad_sequence        (quad_sequence),
+    .captured_aniso       (captured_aniso),
     .bank_needed          (bank_needed),
     .bank_stolen          (bank_stolen),
+    .write_forced         (write_forced),
     .lookup_valid         (lookup_valid),
-    .lookup_line          (lookup_line),
-    .lookup_first         (lookup_first),
+    .lookup_leader        (lookup_leader),
+    .pixel_line           (pixel_line),
     .pixel_valid          (pixel_valid),
     .pixel_fields         (pixel_fields),
     .pixel_word           (pixel_word),
@@ -165,8 +167,7 @@ module ktex_cmap
   end
 
   // Banks
-  logic [MSHRS-1:0][LINE_ADDR_BITS-1:0] mshr_line;
-  logic [MSHRS-1:0] mshr_joinable;
+  logic [LANES-1:0][MSHRS-1:0] pixel_match;
   logic write_go;
   logic [BANKS-1:0] write_bank;
   logic [7:0] write_index;
@@ -189,10 +190,9 @@ module ktex_cmap
       .scan_en          (scan_en),
       .invalidate       (invalidate),
       .lookup_valid     (lookup_valid[b]),
-      .lookup_line      (lookup_line[b]),
-      .lookup_first     (lookup_first[b]),
-      .mshr_line        (mshr_line),
-      .mshr_joinable    (mshr_joinable),
+      .lookup_leader    (lookup_leader[b]),
+      .pixel_line       (pixel_line),
+      .pixel_match      (pixel_match),
       .write_enable     (write_bank[b]),
       .write_sets_valid (fill_open),
       .write_index      (write_index),
@@ -233,8 +233,8 @@ module ktex_cmap
     .read_hit          (read_hit),
     .miss_mshr         (miss_mshr),
     .new_count         (new_count),
-    .mshr_line         (mshr_line),
-    .mshr_joinable     (mshr_joinable),
+    .pixel_line        (pixel_line),
+    .pixel_match       (pixel_match),
     .fill_write        (write_go),
     .fill_mshr         (write_mshr),
     .fill_open         (fill_open),
@@ -274,6 +274,7 @@ module ktex_cmap
     .response_taken    (response_taken),
     .bank_needed       (bank_needed),
     .bank_stolen       (bank_stolen),
+    .write_forced      (write_forced),
     .steal_risk        (steal_risk),
     .write_go          (write_go),
     .write_bank        (write_bank),
@@ -290,8 +291,9 @@ module ktex_cmap
   );
 
   // Lane channels
-  logic [LANES-1:0][5:0] lane_cmap_work;
-  logic [LANES-1:0][6:0] lane_total_work;
+  logic [LANES-1:0][5:0] lane_cmap_base;
+  logic [LANES-1:0][6:0] lane_total_base;
+  logic [LANES-1:0][3:0] lane_captured_cost;
   logic [LANES-1:0] lane_credit_one;
   logic [LANES-1:0] lane_credit_two;
   logic [LANES-1:0] lane_hold;
@@ -317,10 +319,11 @@ module ktex_cmap
       .quad_sequence  (quad_sequence),
       .quad_ready     (quad_ready),
       .captured       (captured),
-      .accept_aniso   (incoming_aniso[i]),
+      .captured_aniso (captured_aniso[i]),
       .fill_added     (write_go),
-      .cmap_work      (lane_cmap_work[i]),
-      .total_work     (lane_total_work[i]),
+      .cmap_base      (lane_cmap_base[i]),
+      .total_base     (lane_total_base[i]),
+      .captured_cost  (lane_captured_cost[i]),
       .credit_one     (lane_credit_one[i]),
       .credit_two     (lane_credit_two[i]),
       .hold           (lane_hold[i]),
@@ -345,9 +348,8 @@ module ktex_cmap
     .enable               (cfg_enable),
     .accept               (accept),
     .incoming_two_lines   (incoming_two_lines),
-    .incoming_three_lines (incoming_three_lines),
-    .incoming_aniso       (incoming_aniso),
-    .decode_backlog       (decode_backlog),
+    .incoming_wide        (incoming_wide),
+    .backlog_within       (backlog_within),
     .steal_risk           (steal_risk),
     .fill_added           (write_go),
     .mshrs_ok_idle        (mshrs_ok_idle),
@@ -356,8 +358,9 @@ module ktex_cmap
     .lane_grant_owed      (lane_grant_owed),
     .lane_credit_one      (lane_credit_one),
     .lane_credit_two      (lane_credit_two),
-    .lane_cmap_work       (lane_cmap_work),
-    .lane_total_work      (lane_total_work),
+    .lane_cmap_base       (lane_cmap_base),
+    .lane_total_base      (lane_total_base),
+    .lane_captured_cost   (lane_captured_cost),
     .quad_ready           (quad_ready)
   );
 

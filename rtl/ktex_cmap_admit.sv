@@ -4,8 +4,10 @@
 // may be captured at the coming edge as well. A quad is offered a slot only
 // when it will start decode within one cycle, when MSHRs and one replay credit
 // per lane are free for it, and when no lane has more queued work than lets
-// its hits meet the latency bound. Holding lanes stop admission until their
-// GRANT has been sent and their hold has fallen.
+// its hits meet the latency bound. Of the incoming quad only two flags are
+// seen, and a quad with either one is not followed at the next edge, so it is
+// counted from registers before the next slot is offered. Holding lanes stop
+// admission until their GRANT has been sent and their hold has fallen.
 module ktex_cmap_admit
   import ktex_pkg::*;
 (
@@ -15,9 +17,8 @@ module ktex_cmap_admit
 
   input  logic                                      accept,
   input  logic                                      incoming_two_lines,
-  input  logic                                      incoming_three_lines,
-  input  logic [QUAD_BITS/PIXEL_BITS-1:0][2:0]      incoming_aniso,
-  input  logic [3:0]                                decode_backlog,
+  input  logic                                      incoming_wide,
+  input  logic [2:0]                                backlog_within,
   input  logic                                      steal_risk,
   input  logic                                      fill_added,
   input  logic                                      mshrs_ok_idle,
@@ -27,8 +28,9 @@ module ktex_cmap_admit
   input  logic [QUAD_BITS/PIXEL_BITS-1:0]           lane_grant_owed,
   input  logic [QUAD_BITS/PIXEL_BITS-1:0]           lane_credit_one,
   input  logic [QUAD_BITS/PIXEL_BITS-1:0]           lane_credit_two,
-  input  logic [QUAD_BITS/PIXEL_BITS-1:0][5:0]      lane_cmap_work,
-  input  logic [QUAD_BITS/PIXEL_BITS-1:0][6:0]      lane_total_work,
+  input  logic [QUAD_BITS/PIXEL_BITS-1:0][5:0]      lane_cmap_base,
+  input  logic [QUAD_BITS/PIXEL_BITS-1:0][6:0]      lane_total_base,
+  input  logic [QUAD_BITS/PIXEL_BITS-1:0][3:0]      lane_captured_cost,
 
   output logic                                      quad_ready
 );
@@ -45,74 +47,63 @@ module ktex_cmap_admit
   localparam int CMAP_WORK_LIMIT = 5;
   localparam int TOTAL_WORK_LIMIT = 9;
 
-  function automatic logic [3:0] expand_cycles(input logic [2:0] aniso);
-    case (aniso)
-      3'd0, 3'd1: expand_cycles = 4'd1;
-      3'd2: expand_cycles = 4'd2;
-      3'd3: expand_cycles = 4'd4;
-      default: expand_cycles = 4'd8;
-    endcase
-  endfunction
-
   // Every check below is formed twice from registers, for a quad captured at
-  // the coming edge and for none, and accept and the incoming quad's fields
-  // select between them last. They arrive late from the quad pins.
+  // the coming edge and for none, and accept and the incoming quad's two
+  // flags select between them last. They arrive late from the quad pins.
 
   // Decode start
-  // decode_backlog is the decode work left after this cycle without the
-  // incoming quad. A quad captured at the edge after next then waits at most
-  // one cycle, or none when a forced fill write may steal one.
-  logic [3:0] limit;
+  // backlog_within[n] says that the decode work left after this cycle,
+  // without the incoming quad, is at most n cycles. A quad captured at the
+  // edge after next then waits at most one cycle, or none when a forced fill
+  // write may steal one.
   logic room_alone;
   logic room_one;
-  logic room_two;
 
-  assign limit = steal_risk ? 4'(DECODE_LIMIT - 1) : 4'(DECODE_LIMIT);
-  assign room_alone = decode_backlog <= limit;
-  assign room_one = decode_backlog + 4'd1 <= limit;
-  assign room_two = decode_backlog + 4'd2 <= limit;
+  assign room_alone = steal_risk ? backlog_within[DECODE_LIMIT-1] : backlog_within[DECODE_LIMIT];
+  assign room_one = steal_risk ? backlog_within[DECODE_LIMIT-2] : backlog_within[DECODE_LIMIT-1];
 
   // Lane work
+  // room is what a lane can still take under both limits, from registers.
+  // The cost of the quad captured at the last edge is compared with it last.
+  // An incoming quad without the wide flag costs one expander cycle a lane.
   logic work_idle;
-  logic [QUAD_BITS/PIXEL_BITS-1:0][7:0] work_by_aniso;
-
-  always_comb begin
-    work_idle = 1'b1;
-    for (int i = 0; i < LANES; i++) begin
-      logic [7:0] cmap_used;
-      logic [7:0] total_used;
-      cmap_used = 8'(lane_cmap_work[i]) + 8'(fill_added);
-      total_used = 8'(lane_total_work[i]) + 8'(fill_added);
-      if (cmap_used > 8'(CMAP_WORK_LIMIT) || total_used > 8'(TOTAL_WORK_LIMIT)) begin
-        work_idle = 1'b0;
-      end
-      for (int a = 0; a < 8; a++) begin
-        work_by_aniso[i][a] = cmap_used + 8'(expand_cycles(3'(a))) <= 8'(CMAP_WORK_LIMIT)
-                           && total_used + 8'(expand_cycles(3'(a))) <= 8'(TOTAL_WORK_LIMIT);
-      end
-    end
-  end
-
-  logic ready_idle;
-  logic ready_accept;
   logic work_accept;
 
   always_comb begin
+    work_idle = 1'b1;
     work_accept = 1'b1;
     for (int i = 0; i < LANES; i++) begin
-      work_accept = work_accept && work_by_aniso[i][incoming_aniso[i]];
+      logic signed [8:0] cmap_room;
+      logic signed [8:0] total_room;
+      logic signed [8:0] room;
+      cmap_room = 9'(CMAP_WORK_LIMIT) - 9'(lane_cmap_base[i]) - 9'(fill_added);
+      total_room = 9'(TOTAL_WORK_LIMIT) - 9'(lane_total_base[i]) - 9'(fill_added);
+      room = (cmap_room < total_room) ? cmap_room : total_room;
+      if (room < $signed(9'(lane_captured_cost[i]))) begin
+        work_idle = 1'b0;
+      end
+      if (room < $signed(9'(lane_captured_cost[i]) + 9'sd1)) begin
+        work_accept = 1'b0;
+      end
     end
   end
 
-  assign ready_idle = room_alone && work_idle && mshrs_ok_idle && &lane_credit_one;
-  assign ready_accept = room_one && mshrs_ok_accept && &lane_credit_two
-                     && (room_two || !incoming_two_lines) && !incoming_three_lines && work_accept;
+  // The flags of the incoming quad come last.
+  logic allowed;
+  logic ready_idle;
+  logic ready_plain;
+
+  assign allowed = enable && !(|lane_hold) && !(|lane_grant_owed);
+  assign ready_idle = allowed && room_alone && work_idle && mshrs_ok_idle && &lane_credit_one;
+  assign ready_plain = allowed && room_one && mshrs_ok_accept && &lane_credit_two && work_accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       quad_ready <= 1'b0;
+    end else if (accept) begin
+      quad_ready <= ready_plain && !incoming_two_lines && !incoming_wide;
     end else begin
-      quad_ready <= enable && !(|lane_hold) && !(|lane_grant_owed) && (accept ? ready_accept : ready_idle);
+      quad_ready <= ready_idle;
     end
   end
 

@@ -37,10 +37,11 @@ module ktex_cmap_channel
 
   // admission
   input  logic                                      captured,
-  input  logic [2:0]                                accept_aniso,
+  input  logic [2:0]                                captured_aniso,
   input  logic                                      fill_added,
-  output logic [5:0]                                cmap_work,
-  output logic [6:0]                                total_work,
+  output logic [5:0]                                cmap_base,
+  output logic [6:0]                                total_base,
+  output logic [3:0]                                captured_cost,
   output logic                                      credit_one,
   output logic                                      credit_two,
   output logic                                      hold,
@@ -151,6 +152,10 @@ module ktex_cmap_channel
   logic register_free;
   logic fill_due;
   logic grant_due;
+  logic pick_fill;
+  logic pick_fifo;
+  logic pick_new;
+  logic load;
   logic load_fill;
   logic load_fifo;
   logic load_new;
@@ -164,9 +169,16 @@ module ktex_cmap_channel
   assign fill_due = queue_valid && queue_boundary == sent_sequence;
   assign grant_due = grant_owed && !quad_ready && sent_sequence == quad_sequence;
 
-  assign load_fill = register_free && fill_due;
-  assign load_fifo = register_free && !fill_due && fifo_count != 3'd0;
-  assign load_new = register_free && !fill_due && fifo_count == 3'd0 && read_valid;
+  // The next message is chosen from registers, so pix_ready only enables
+  // the output register.
+  assign pick_fill = fill_due;
+  assign pick_fifo = !fill_due && fifo_count != 3'd0;
+  assign pick_new = !fill_due && fifo_count == 3'd0 && read_valid;
+  assign load = register_free && (fill_due || fifo_count != 3'd0 || read_valid || grant_due);
+
+  assign load_fill = register_free && pick_fill;
+  assign load_fifo = register_free && pick_fifo;
+  assign load_new = register_free && pick_new;
   assign load_grant = register_free && !fill_due && fifo_count == 3'd0 && !read_valid && grant_due;
   assign push = read_valid && !load_new;
   assign pop = load_fifo;
@@ -221,7 +233,7 @@ module ktex_cmap_channel
         fifo_read <= next_slot(fifo_read);
       end
       sent_sequence <= sent_sequence + 4'(load_fifo || load_new);
-      pix_valid <= load_fill || load_fifo || load_new || load_grant || !register_free;
+      pix_valid <= load || !register_free;
     end
   end
 
@@ -232,19 +244,19 @@ module ktex_cmap_channel
   ktex_clock_gate u_message_gate (
     .clk       (clk),
     .rst_n     (rst_n),
-    .enable    (load_fill || load_fifo || load_new || load_grant),
+    .enable    (load),
     .scan_en   (scan_en),
     .gated_clk (message_clock)
   );
 
   always_ff @(posedge message_clock) begin
-    if (load_fill) begin
+    if (pick_fill) begin
       pix_data <= {18'd0, queue_data, queue_mshr, MSG_FILL};
       pix_cost <= 4'd1;
-    end else if (load_fifo) begin
+    end else if (pick_fifo) begin
       pix_data <= {1'b0, fifo_head, MSG_PIXEL};
       pix_cost <= expand_cycles(fifo_head[PX_ANISO_LSB +: 3]);
-    end else if (load_new) begin
+    end else if (pick_new) begin
       pix_data <= {1'b0, entry, MSG_PIXEL};
       pix_cost <= expand_cycles(entry[PX_ANISO_LSB +: 3]);
     end else begin
@@ -265,14 +277,10 @@ module ktex_cmap_channel
   end
 
   // Quad captured at the last edge
-  // Its reservation and work are booked here one cycle late, because accept
-  // and the pixel's anisotropy come from the quad pins. What we report to the
-  // admission logic includes them.
-  logic [3:0] captured_cost;
-
-  always_ff @(posedge clk) begin
-    captured_cost <= expand_cycles(accept_aniso);
-  end
+  // Its reservation and work are booked in the cycle after its capture, from
+  // the skid entry that holds it. The admission logic adds its cost to ours
+  // last, because it comes from the skid's fields.
+  assign captured_cost = captured ? expand_cycles(captured_aniso) : 4'd0;
 
   // Credits
   logic [CREDIT_BITS-1:0] credits;
@@ -296,13 +304,14 @@ module ktex_cmap_channel
   // pulse for QUIET_CYCLES has nothing of ours left, so its share is cleared.
   // This also removes the excess counted for pixels that CTRL.max_aniso caps.
   // A message taken at the last edge is booked one cycle late, because
-  // pix_ready arrives late, and the reported figures include it.
+  // pix_ready arrives late, and the reported figures include it. It moves
+  // from our part to the lane's, so the total does not change.
   logic sent;
   logic sent_pixel;
   logic [3:0] sent_cost;
   logic [5:0] cmap_booked;
   logic [5:0] lane_booked;
-  logic [5:0] lane_work;
+  logic [5:0] cmap_work;
   logic [2:0] quiet;
   logic [3:0] sent_pixel_cost;
   logic [6:0] lane_sum;
@@ -317,9 +326,9 @@ module ktex_cmap_channel
     sent_cost <= pix_cost;
   end
 
-  assign cmap_work = cmap_booked + (captured ? 6'(captured_cost) : 6'd0) - (sent ? 6'(sent_cost) : 6'd0);
-  assign lane_work = lane_booked + (sent ? 6'(sent_cost) : 6'd0);
-  assign total_work = 7'(cmap_work) + 7'(lane_work);
+  assign cmap_base = cmap_booked - (sent ? 6'(sent_cost) : 6'd0);
+  assign total_base = 7'(cmap_booked) + 7'(lane_booked);
+  assign cmap_work = cmap_base + 6'(captured_cost);
   assign sent_pixel_cost = (sent && sent_pixel) ? sent_cost : 4'd0;
   assign lane_sum = (quiet == 3'(QUIET_CYCLES)) ? 7'(sent_pixel_cost) : 7'(lane_booked) + 7'(sent_pixel_cost);
 

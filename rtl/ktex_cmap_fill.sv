@@ -26,6 +26,7 @@ module ktex_cmap_fill
   // bank arbitration
   input  logic [BANKS-1:0]                          bank_needed,
   output logic [BANKS-1:0]                          bank_stolen,
+  output logic                                      write_forced,
   output logic                                      steal_risk,
 
   // bank write
@@ -77,9 +78,12 @@ module ktex_cmap_fill
   end
 
   assign forced = waited == WAIT_LIMIT;
+  assign write_forced = held && forced;
   assign write_go = held && (forced || !(|(bank_needed & held_bank)));
   assign write_bank = write_go ? held_bank : '0;
-  assign bank_stolen = write_go ? (bank_needed & held_bank) : '0;
+
+  // Only a forced write can take a bank that a lookup needs.
+  assign bank_stolen = write_forced ? (bank_needed & held_bank) : '0;
   assign held_next = response_taken || (held && !write_go);
 
   // a forced write can fall in either of the next two cycles

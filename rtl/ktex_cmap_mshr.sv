@@ -23,9 +23,9 @@ module ktex_cmap_mshr
   output logic [BANKS-1:0][MSHR_BITS-1:0]           miss_mshr,
   output logic [2:0]                                new_count,
 
-  // table, for the join compare in decode
-  output logic [MSHRS-1:0][LINE_ADDR_BITS-1:0]      mshr_line,
-  output logic [MSHRS-1:0]                          mshr_joinable,
+  // join compare of each pixel in decode
+  input  logic [QUAD_BITS/PIXEL_BITS-1:0][LINE_ADDR_BITS-1:0] pixel_line,
+  output logic [QUAD_BITS/PIXEL_BITS-1:0][MSHRS-1:0] pixel_match,
 
   // fill write
   input  logic                                      fill_write,
@@ -63,45 +63,59 @@ module ktex_cmap_mshr
   logic [MSHRS-1:0][LANES-1:0] released;
   logic [MSHRS-1:0][LINE_ADDR_BITS-1:0] mshr_line_q;
 
-  assign mshr_line = mshr_line_q;
-  assign mshr_joinable = busy & ~filled & open;
   assign fill_open = open[fill_mshr];
+
+  // Open pending MSHRs of each pixel's line
+  always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      for (int m = 0; m < MSHRS; m++) begin
+        pixel_match[p][m] = busy[m] && !filled[m] && open[m] && mshr_line_q[m] == pixel_line[p];
+      end
+    end
+  end
 
   // Lowest free MSHRs
   // free_place[m] is the rank of MSHR m among the free ones (4 for the fifth
   // and later, and for a busy one). The counts below each MSHR are built as a
-  // parallel prefix, so they are ready before the SRAM data arrives.
+  // parallel prefix of saturating thermometer codes, which needs no carries,
+  // so they are ready before the SRAM data arrives.
   logic [BANKS-1:0][MSHR_BITS-1:0] free_rank;
   logic [MSHRS-1:0][2:0] free_place;
 
-  function automatic logic [2:0] add_saturated(input logic [2:0] a, input logic [2:0] b);
+  // bit k of a code says that the count is above k
+  function automatic logic [3:0] add_thermometer(input logic [3:0] a, input logic [3:0] b);
     logic [3:0] sum;
-    sum = 4'(a) + 4'(b);
-    return (sum > 4'd4) ? 3'd4 : sum[2:0];
+    for (int k = 0; k < 4; k++) begin
+      sum[k] = a[k] || b[k];
+      for (int i = 0; i < k; i++) begin
+        sum[k] = sum[k] || (a[i] && b[k-1-i]);
+      end
+    end
+    return sum;
   endfunction
 
   always_comb begin
-    logic [MSHRS-1:0][2:0] prefix;
-    logic [MSHRS-1:0][2:0] step;
+    logic [MSHRS-1:0][3:0] prefix;
+    logic [MSHRS-1:0][3:0] step;
+    logic [3:0] below;
 
     for (int m = 0; m < MSHRS; m++) begin
-      prefix[m] = 3'(!busy[m]);
+      prefix[m] = {3'b000, !busy[m]};
     end
     for (int span = 1; span < MSHRS; span = span * 2) begin
       step = prefix;
       for (int m = span; m < MSHRS; m++) begin
-        prefix[m] = add_saturated(step[m], step[m - span]);
+        prefix[m] = add_thermometer(step[m], step[m - span]);
       end
     end
 
     free_rank = '0;
     for (int m = 0; m < MSHRS; m++) begin
-      if (busy[m]) begin
+      below = (m == 0) ? 4'b0000 : prefix[(m == 0) ? 0 : m - 1];
+      if (busy[m] || below[3]) begin
         free_place[m] = 3'd4;
-      end else if (m == 0) begin
-        free_place[m] = 3'd0;
       end else begin
-        free_place[m] = prefix[(m == 0) ? 0 : m - 1];
+        free_place[m] = below[2] ? 3'd3 : below[1] ? 3'd2 : below[0] ? 3'd1 : 3'd0;
       end
       for (int k = 0; k < BANKS; k++) begin
         if (free_place[m] == 3'(k)) begin
@@ -258,10 +272,21 @@ module ktex_cmap_mshr
   // two flags tell whether four stay unreserved after the coming edge,
   // without and with another quad captured there. Hits and joins of this
   // cycle come from the SRAMs, so their count only selects among thresholds.
+  // MSHRs freed by releases are counted a cycle after they free, which keeps
+  // the release decode off the quad_ready path.
   logic [4:0] unreserved;
   logic [6:0] unreserved_base;
+  logic [2:0] freed_last;
 
-  assign unreserved_base = 7'(unreserved) + 7'(freed) + 7'(merged_return) - (captured ? 7'(LANES) : 7'd0);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed_last <= '0;
+    end else begin
+      freed_last <= freed;
+    end
+  end
+
+  assign unreserved_base = 7'(unreserved) + 7'(freed_last) + 7'(merged_return) - (captured ? 7'(LANES) : 7'd0);
 
   always_comb begin
     mshrs_ok_idle = 1'b0;
@@ -309,6 +334,8 @@ module ktex_cmap_mshr
   // out at most every other cycle, which matches the rate of responses.
   logic staged;
   logic [32:0] staged_request;
+  logic [32:0] request;
+  logic request_clock;
 
   assign load_request = (!fill_req_valid || fill_req_ready) && staged;
 
@@ -327,10 +354,21 @@ module ktex_cmap_mshr
       staged <= !load_request && request_pointer != take_pointer;
     end
     staged_request <= {ring[request_pointer[MSHR_BITS-1:0]], mshr_line_q[ring[request_pointer[MSHR_BITS-1:0]]]};
-    if (load_request) begin
-      fill_req_data <= {28'd0, staged_request[32:29], 3'd0, staged_request[28:0]};
-    end
   end
+
+  ktex_clock_gate u_request_gate (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .enable    (load_request),
+    .scan_en   (scan_en),
+    .gated_clk (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    request <= staged_request;
+  end
+
+  assign fill_req_data = {28'd0, request[32:29], 3'd0, request[28:0]};
 
   // Responses return in request order.
   assign sent_pointer = request_pointer - POINTER_BITS'(fill_req_valid);
