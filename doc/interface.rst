@@ -173,6 +173,13 @@ most 2:1 anisotropic (``aniso`` at most 1), and the distinct lines of each
 quad in distinct banks, ``quad_ready`` stays 1 and one quad is accepted every
 cycle. That is 4 pixels a cycle, 4.5 Gpixels/s at 1.125 GHz.
 
+``quad_ready`` is 0 at the edge after the acceptance of a quad that has two
+distinct lines in one bank or a pixel with ``aniso`` of 2 or more, so such a
+quad is never followed at once. Otherwise ``quad_ready`` also falls while
+decode is behind, while fewer than four MSHRs or any lane's replay credit
+cannot be reserved, while a lane's queued expander work is too large, while
+a lane holds for replays, and while the core is not configured.
+
 Clamp-map cache
 ---------------
 
@@ -229,6 +236,13 @@ was closed by an invalidate; then the line stays invalid. After the write the
 line's value reaches each lane behind every pixel whose lookup read the bank
 before the write. Later lookups of the line hit (if the line is valid), and no
 later lookup joins that MSHR.
+
+Misses found in the same cycle take MSHRs, and issue their requests, in the
+order of their lowest pixel. A join is decided when the lookup's tag is
+compared, by the MSHR's state at that moment. The cmap sends at most one
+fill request and takes at most one fill response every two cycles. FILL(m)
+is sent behind every pixel of every quad accepted up to the write, which
+includes every pixel whose lookup read the bank before it.
 
 The fill responder outside the block must be reset with ``rst_core_n``. A
 response to a request made before a core reset would otherwise be written

@@ -57,11 +57,71 @@ taps of a trilinear 2:1 anisotropic pixel in one cycle, and the block
 issues one quad a cycle: 4 pixels x 1.125 GHz = 4.5 Gpixels/s. With 3 or 2
 units the rate falls to 3.375 or 2.25 Gpixels/s, so 4 is kept.
 
+Decoder and cache
+~~~~~~~~~~~~~~~~~
+
+Quads are captured into a two-entry skid straight from the pins.
+``quad_ready`` is a register decided one cycle ahead. Of the quad on the
+pins, the cmap looks only at two flags: two pixels with unequal lines in
+the same bank, and a pixel whose ``aniso`` field is 2 or more. A quad with
+either flag is never followed at the next edge. A quad without them counts
+as one decode cycle and one expander cycle per lane, and the next quad is
+offered a slot if the decode backlog, MSHR reservations, replay credits and
+lane work counters allow both. In every other cycle the decision comes from
+registers, including the exact depth and cost of the quads already in the
+skid. Decode sends at most one lookup to each bank a cycle, lowest pixel
+first. Each bank reads its tag and data SRAMs unless the index matches its
+last read, and the next cycle forms the hit, the min-LOD value and the MSHR
+join or take into each lane's output register, with a five-entry FIFO
+behind it. Misses take the lowest free MSHRs, whose fill requests and
+responses run in allocation order. A response is written to its bank in a
+free cycle or after 4 cycles and becomes a FILL message, which each lane
+receives behind all pixels accepted before the write. A lane's hold stops
+admission, and GRANT goes to that lane once its pixels have all been sent.
+
+Lane
+~~~~
+
+Each lane takes one message a cycle into its input register (register 4).
+FILL and GRANT messages are absorbed there at once, and a PIXEL waits until
+the expander is free, so ``pix_ready`` depends on three flip-flops through
+one gate. The expander (registers 5 and 6) holds one pixel and steps two
+probes a cycle along the anisotropy axis. A missing pixel is issued as
+provisional and written to the 128-entry replay queue in the two register
+files, whose head sits in flip-flops and is checked against the 16-entry
+fill table every cycle. After a GRANT, each resolved head is staged with its
+min-LOD and its replay or confirm decision. Register 7 applies bias and
+clamp and forms the level pair and trilinear weights. Register 8 forms the
+per-level coordinates, the products of probe and trilinear weight and their
+carry-save sum; the product is a 4 x 5-bit multiply, because both factors
+are small multiples of powers of two. Register 9 keeps the part of 1.0 not
+yet issued, and one 10-bit subtraction is all the logic in the loop.
+Register 10 drives the port beside a one-entry skid whose fullness stalls
+registers 5 to 9, so ``tap_ready`` reaches only the output clock gate and
+two valid bits.
+
 Latency budget
 ~~~~~~~~~~~~~~
 
 The hit latency bound is 15 cycles. The path takes 10, which leaves 5 for
 everything a pixel can wait for after it is accepted.
+
+==================================== ====== ===============================================
+Cause                                Cycles Held by
+==================================== ====== ===============================================
+Registers 1 to 10                    10     the pipeline
+Waiting for the previous quad        1      admission: decode work left after the next
+                                            edge is small enough
+Own bank conflicts                   3      four lines in one bank, one lookup a cycle
+Forced fill write                    1      forced writes are at least 6 cycles apart
+Lane backlog                         0      admission bounds the work queued per lane
+Total                                15
+==================================== ====== ===============================================
+
+"Work" is the expander cycles of each pixel (``ceil(N/2)`` with the
+uncapped probe count) plus one for each FILL. The cmap does not know
+``CTRL.max_aniso``, so it counts the uncapped value and treats a lane that
+takes no pixel and reports no expander cycle for 4 cycles as empty.
 
 Memories
 --------
@@ -133,6 +193,70 @@ sensor configuration again, and a core reset must reach it so that it sends
 CTRL again. 40 ns is four ``clk_sns`` cycles, enough for the sensor domain's
 two synchronizer stages and its capture registers, and 20 ``clk_fab``
 cycles, enough for the fabric side to see either reset.
+
+Configuration, invalidate, event counts and sensor readings cross between
+the three clocks through four-phase handshakes: a held data register, a
+two-flop request and a two-flop acknowledge. No transfer starts while its
+source is in reset, and the 40 ns minimum reset outlasts every far-side
+synchronizer. The fabric side sends CTRL and SNS_CTRL again when they are
+written and when a far domain leaves reset, and the core keeps the cmap's
+``cfg_enable`` low until a configuration has been applied. The sensor's
+``en`` and ``trim`` launch on the falling edge of ``clk_sns``, which gives
+half a 10 ns cycle of setup and hold against 200 and 100 ps, and readings
+are captured on the next rising edge after the strobe. A sequence bit
+returned with each reading lets the fabric side drop readings taken before
+its last disable reached the sensor.
+
+============ ============ =================================================
+From         To           What crosses
+============ ============ =================================================
+clk_fab      clk_core     CTRL fields and invalidate (13 bits)
+clk_core     clk_fab      five event counters and the configured flag
+clk_fab      clk_sns      en, trim, restart and sequence
+clk_sns      clk_fab      sequence, valid, temperature and droop
+clk_core     clk_fab      core running state (two-flop synchronizer)
+clk_sns      clk_fab      sensor running state (two-flop synchronizer)
+input pins   each domain  the three resets (reset synchronizers)
+============ ============ =================================================
+
+Port budgets
+------------
+
+The top's budgets are the specification's: 355 ps on the quad link, 490 ps
+on the tap ports, 445 ps on the fill ports and 900 ps on AHB-Lite and
+``pm_trip``, each counted from the mean clock arrival at the registers. The
+partitions' budgets follow from them and from the cmap-to-lane crossing,
+which both sides register. The crossing is split by signal, because the
+logic at each end differs: the forward pixel channel gives 45% of the cycle
+to the cmap's output, 20% to the channel and 35% to the lane's input
+register at its pins; ``pix_ready`` leaves two lane registers through one
+gate and drives the cmap's 88-bit output load, so it gives the lane 33%,
+the channel 17% and the cmap 50%; the release signals are registered at
+both ends and split 40/20/40. The top adds a port buffer of about 30 ps on
+inputs and 50 ps on outputs. The fill ports are register to register
+through the top's two-entry buffers, so the cycle between them and the cmap
+is split in half.
+
+======================================== ========== ========== ===========================
+Partition port                           Input (ps) Output (ps) Derivation
+======================================== ========== ========== ===========================
+lane ``pix_valid``, ``pix_data``         577                   cmap 45% + channel 20%
+lane ``pix_ready``                                  595        channel 17% + cmap 50%
+lane ``rel_*``                                      533        channel 20% + cmap 40%
+lane ``tap_*``                           520        540        490 + top buffer
+cmap ``quad_*``                          385        405        355 + top buffer
+cmap ``laneN_pix_valid``, ``_data``                 488        channel 20% + lane 35%
+cmap ``laneN_pix_ready``                 444                   lane 33% + channel 17%
+cmap ``laneN_rel_*``                     533                   lane 40% + channel 20%
+cmap ``fill_*``                          444        444        half the cycle to the top's
+                                                               fill buffers
+``rst_core_n``                           355                   60% left for the reset tree
+``cfg_*``, ``evt_*``, ``scan_*``         444        444        half the cycle each side
+======================================== ========== ========== ===========================
+
+In shift mode every port gets half of the 10 ns period on each side. The
+scan ports have no budget in functional mode, where a quarter of the
+period is used at the top.
 
 Modes
 -----
