@@ -244,6 +244,14 @@ fill request and takes at most one fill response every two cycles. FILL(m)
 is sent behind every pixel of every quad accepted up to the write, which
 includes every pixel whose lookup read the bank before it.
 
+A lookup samples the valid bit with its tag and data, so an invalidate in
+the same cycle does not change its result. An invalidate closes every MSHR
+that is pending at the end of its cycle, including one taken in that cycle.
+A fill for a closed MSHR still writes the line, with the valid bit clear.
+Each lane's output FIFO in the cmap keeps room for one FILL for each MSHR
+and one GRANT, so neither ever waits for room, and decode issues a lookup
+only when each lane it feeds has a free pixel slot.
+
 The fill responder outside the block must be reset with ``rst_core_n``. A
 response to a request made before a core reset would otherwise be written
 for a reused MSHR.
