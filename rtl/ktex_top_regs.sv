@@ -207,8 +207,10 @@ module ktex_top_regs (
       reading_valid_next = 1'b0;
     end else if (reading_accept) begin
       reading_valid_next = sensor_reading[20];
-      reading_temp_next = sensor_reading[19:8];
-      reading_droop_next = sensor_reading[7:0];
+      if (sensor_reading[20]) begin
+        reading_temp_next = sensor_reading[19:8];
+        reading_droop_next = sensor_reading[7:0];
+      end
     end
   end
 

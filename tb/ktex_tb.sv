@@ -458,13 +458,17 @@ module ktex_tb;
   // AHB-Lite master
   task automatic ahb_access(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [2:0] size,
                             output bit [31:0] read_data);
+    // Inputs change a little after the edge, so that no simulator can let
+    // the slave sample the new values at the edge that launches them.
     @(posedge clk_fab);
+    #0.1;
     hsel <= 1'b1;
     haddr <= address;
     htrans <= 2'b10;
     hwrite <= write;
     hsize <= size;
     do @(posedge clk_fab); while (hreadyout !== 1'b1);
+    #0.1;
     hsel <= 1'b0;
     htrans <= 2'b00;
     hwrite <= 1'b0;
