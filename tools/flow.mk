@@ -42,8 +42,19 @@ orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 # so that both see the same text while the RTL is being edited.
 rtl_copy = $(addprefix $(BUILD)/$(1)/synth/rtl/,$(notdir $(RTL_FILES)))
 
-# The cmap's lane windows follow the lane's outline.
-floorplan_inputs_ktex_cmap = $(wildcard $(BUILD)/ktex_lane/views/ktex_lane.lef)
+# What each stage reads beyond the stage before it. The cmap's lane windows
+# and sensor blockage follow the lane's outline, of which only the size counts.
+floorplan_inputs = constraints/$(1)_* flow/common/common.mk flow/common/pre_floorplan.tcl \
+  flow/common/dont_use.tcl flow/common/outline.tcl flow/common/scan_swap.tcl flow/common/keep_out.tcl \
+  flow/common/channel.tcl flow/common/macro_util.tcl flow/common/taps.tcl flow/common/pdn.tcl \
+  flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl
+floorplan_text_ktex_cmap = $(shell grep -m1 -h SIZE $(BUILD)/ktex_lane/views/ktex_lane.lef 2>/dev/null)
+global_place_inputs = flow/$(1)/pins.tcl flow/common/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/port_buffers.tcl
+place_inputs = flow/common/repair_place.tcl flow/common/report_place.tcl
+cts_inputs = flow/common/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl
+route_inputs = flow/common/route.mk
+final_inputs = flow/common/route.mk flow/common/report_final.tcl flow/common/picture.tcl
+views_inputs = flow/common/views.tcl
 
 define partition_rules
 
@@ -66,7 +77,7 @@ synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
 # floorplan, macros, taps and grid, with the scan swap
 $(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/synth/$(1).v FORCE
-	$$(call content_stamp,$$@,$$< constraints/$(1)_* flow/common/* flow/$(1)/* $$(floorplan_inputs_$(1)),)
+	$$(call content_stamp,$$@,$$< $$(call floorplan_inputs,$(1)),$$(floorplan_text_$(1)))
 
 $(call orfs_results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 	rm -rf $(BUILD)/$(1)/orfs
@@ -78,11 +89,14 @@ $(call orfs_results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
 .PHONY: floorplan-$(1)
 floorplan-$(1): $(call orfs_results,$(1))/2_floorplan.odb
 
-# global placement, and the checks of CI in each mode
-$(call orfs_results,$(1))/3_3_place_gp.odb: $(call orfs_results,$(1))/2_floorplan.odb
+# global placement and the scan chains, and the checks of CI in each mode
+$(BUILD)/$(1)/stamps/global-place: $(call orfs_results,$(1))/2_floorplan.odb FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/stamps/floorplan $$(call global_place_inputs,$(1)),)
+
+$(call orfs_results,$(1))/3_3_place_gp.odb: $(BUILD)/$(1)/stamps/global-place
 	$$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(BUILD)/$(1)/checks.ok: $(call orfs_results,$(1))/3_3_place_gp.odb
+$(BUILD)/$(1)/checks.ok: $(call orfs_results,$(1))/3_3_place_gp.odb flow/common/checks.tcl
 	rm -f $$@
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/common/checks.tcl RUN_LOG_NAME_STEM=3_3_checks_func KTEX_MODE=func
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/common/checks.tcl RUN_LOG_NAME_STEM=3_3_checks_shift KTEX_MODE=shift
@@ -94,22 +108,77 @@ global-place-$(1): $(BUILD)/$(1)/checks.ok
 # Detailed placement and setup repair at the slow corner. The repaired
 # database is the stock flow's 3_place.odb, from which its clock tree
 # stage starts.
-$(BUILD)/$(1)/placed.def: $(call orfs_results,$(1))/3_3_place_gp.odb
+$(BUILD)/$(1)/stamps/place: $(call orfs_results,$(1))/3_3_place_gp.odb FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/stamps/global-place $$(call place_inputs,$(1)),)
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/stamps/place
 	$$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/common/repair_place.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 	cp $(call orfs_results,$(1))/3_6_place_repair.odb $(call orfs_results,$(1))/3_place.odb
 	$$(call orfs,$(1)) run RUN_SCRIPT=flow/common/report_place.tcl RUN_LOG_NAME_STEM=3_7_report KTEX_DEF=$(BUILD)/$(1)/placed.def
-	cd $(BUILD)/$(1) && QT_QPA_PLATFORM=offscreen KTEX_LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) \
+	cd $(BUILD)/$(1) && QT_QPA_PLATFORM=offscreen KTEX_DEF=placed.def KTEX_PICTURE=$(1).png FLOW_HOME=$(FLOW_HOME) \
 	  $(PICTURE_EXE) -no_splash -exit $(CURDIR)/flow/common/picture.tcl > picture.log 2>&1 || tail -5 picture.log
 
 .PHONY: place-$(1)
 place-$(1): $(BUILD)/$(1)/placed.def
 
-# abstracts: LEF and one Liberty view for each corner, each in a session of its own
-$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/placed.def
+# clock tree, then setup and hold repair at both corners
+$(BUILD)/$(1)/stamps/cts: $(BUILD)/$(1)/placed.def FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/stamps/place $$(call cts_inputs,$(1)),)
+
+$(call orfs_results,$(1))/4_cts.odb: $(BUILD)/$(1)/stamps/cts
+	$$(call orfs,$(1)) do-4_1_cts do-4_cts
+
+.PHONY: cts-$(1)
+cts-$(1): $(call orfs_results,$(1))/4_cts.odb
+
+# global route with repair, then detailed route and filler cells
+$(BUILD)/$(1)/stamps/grt: $(call orfs_results,$(1))/4_cts.odb FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/stamps/cts $$(call route_inputs,$(1)),)
+
+$(call orfs_results,$(1))/5_1_grt.odb: $(BUILD)/$(1)/stamps/grt
+	$$(call orfs,$(1)) do-5_1_grt
+
+.PHONY: grt-$(1)
+grt-$(1): $(call orfs_results,$(1))/5_1_grt.odb
+
+$(BUILD)/$(1)/stamps/route: $(call orfs_results,$(1))/5_1_grt.odb FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/stamps/grt,)
+
+$(call orfs_results,$(1))/5_route.odb: $(BUILD)/$(1)/stamps/route
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: route-$(1)
+route-$(1): $(call orfs_results,$(1))/5_route.odb
+
+# Final database, extraction, DEF, routed netlist and GDS. The GDS merge
+# reads the DEF that laypnr writes, since openroad can't read its database.
+$(BUILD)/$(1)/stamps/final: $(call orfs_results,$(1))/5_route.odb FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/stamps/route $$(call final_inputs,$(1)),)
+
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/stamps/final
+	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(call orfs_results,$(1))/6_final.def $(BUILD)/$(1)/final.def.new
+	cp $(call orfs_results,$(1))/6_final.gds $(BUILD)/$(1)/final.gds
+	cp $(call orfs_results,$(1))/6_final.v $(BUILD)/$(1)/final.v
+	$$(call orfs,$(1)) run RUN_SCRIPT=flow/common/report_final.tcl RUN_LOG_NAME_STEM=6_7_report \
+	  KTEX_FIGURES=$(BUILD)/$(1)/final_figures.txt KTEX_PATHS=$(BUILD)/$(1)/final_paths.txt
+	cd $(BUILD)/$(1) && QT_QPA_PLATFORM=offscreen KTEX_DEF=final.def.new KTEX_PICTURE=$(1)_routed.png FLOW_HOME=$(FLOW_HOME) \
+	  $(PICTURE_EXE) -no_splash -exit $(CURDIR)/flow/common/picture.tcl > picture_routed.log 2>&1 || tail -5 picture_routed.log
+	mv $(BUILD)/$(1)/final.def.new $$@
+
+.PHONY: final-$(1)
+final-$(1): $(BUILD)/$(1)/final.def
+
+# abstracts of the routed partition: LEF and one Liberty view for each
+# corner, each in a session of its own
+$(BUILD)/$(1)/stamps/views: $(BUILD)/$(1)/final.def FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/stamps/final $$(call views_inputs,$(1)),)
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views
 	mkdir -p $(BUILD)/$(1)/views
 	for corner in slow typical fast; do \
-	  $$(call orfs,$(1)) run RUN_SCRIPT=flow/common/views.tcl RUN_LOG_NAME_STEM=3_8_views_$$$$corner \
+	  $$(call orfs,$(1)) run RUN_SCRIPT=flow/common/views.tcl RUN_LOG_NAME_STEM=6_8_views_$$$$corner \
 	    KTEX_VIEWS=$(BUILD)/$(1)/views KTEX_CORNER=$$$$corner || exit 1; \
 	done
 
@@ -125,7 +194,8 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
 ci-flow: global-place-ktex_lane
 
 # Equivalence of the lane's netlist after global placement (scan flops
-# swapped, taps left out) with the RTL. eqcheck refuses paths through links
+# swapped and stitched, taps left out) with the RTL, in functional mode and
+# without the scan outputs, which the RTL ties low. eqcheck refuses paths through links
 # and inputs in its working folder, so it runs in the build's real folder
 # with its inputs one folder below. An x of the RTL stays free (golden_x), so
 # the netlist must agree whatever value it takes; the findings only list them.
@@ -141,9 +211,12 @@ equiv-lane: global-place-ktex_lane
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(SYNTH_EXE) ref --top ktex_lane $(addprefix --lib ,$(LANE_LIBS)) \
-	  -o $(EQUIVALENCE_DIR)/in/ref.v --findings $(EQUIVALENCE_DIR)/in/ref.found $(call rtl_copy,ktex_lane)
+	  --remove-port scan_out -o $(EQUIVALENCE_DIR)/in/ref.v --findings $(EQUIVALENCE_DIR)/in/ref.found \
+	  $(call rtl_copy,ktex_lane)
 	grep -E '^(x|z|undriven|full_case|parallel_case|latch) ' $(EQUIVALENCE_DIR)/in/ref.found || true
-	cp $(call orfs_results,ktex_lane)/3_3_place_gp.v $(EQUIVALENCE_DIR)/in/net.v
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[3:0\] scan_out;/ wire [3:0] scan_out;/' \
+	  $(call orfs_results,ktex_lane)/3_3_place_gp.v > $(EQUIVALENCE_DIR)/in/net.v
+	grep -q 'wire \[3:0\] scan_out;' $(EQUIVALENCE_DIR)/in/net.v
 	cp -r $(BUILD)/ktex_lane/synth/stages $(EQUIVALENCE_DIR)/in/stages
 	sed -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(patsubst %,'%',$(LANE_LIBS)))|" -e "s|@THREADS@|$(THREADS)|" \
 	  tools/eqcheck_lane.yaml > $(EQUIVALENCE_DIR)/job.yaml
