@@ -10,6 +10,30 @@ include tools/flow.mk
 .PHONY: help
 help:
 	@echo "Partitions (LEVEL = ktex_lane or ktex_cmap):"
-	@echo "  synth-LEVEL floorplan-LEVEL global-place-LEVEL place-LEVEL views-LEVEL"
+	@echo "  synth-LEVEL floorplan-LEVEL global-place-LEVEL place-LEVEL"
+	@echo "  cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL views-LEVEL"
+	@echo "  final-LEVEL writes final.def, final.gds, final.v and LEVEL_routed.png;"
+	@echo "  views-LEVEL the routed partition's LEF and Liberty at each corner"
 	@echo "  ci-flow       lane through global placement, with its checks"
 	@echo "  equiv-lane  the lane's last netlist of ci-flow against the RTL"
+	@echo "  ci            what continuous integration runs"
+
+LEVELS_ALL := ktex_lane ktex_cmap ktex_top
+CI_CHECKS ?= lock,design,bench
+
+# sign-off's source checks on every level
+.PHONY: ci-function
+ci-function:
+	for level in $(LEVELS_ALL); do \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/ci/$$level || exit 1; \
+	done
+
+# sign-off's early check on every placed level
+.PHONY: ci-early
+ci-early: place-ktex_lane place-ktex_cmap place-ktex_top
+	for level in $(LEVELS_ALL); do \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def --out $(BUILD)/ci/$$level.early || exit 1; \
+	done
+
+.PHONY: ci
+ci: ci-function ci-flow equiv-lane ci-early check-floorplan-ktex_lane check-floorplan-ktex_cmap check-floorplan-ktex_top

@@ -1,4 +1,4 @@
-# Settings shared by the partitions, by stage of the flow
+# Settings common to the partitions, by stage of the flow
 
 export PLATFORM = asap7
 export FLOW_VARIANT = base
@@ -34,8 +34,12 @@ export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# placement
+# placement, with the scan chains stitched after global placement
+export POST_GLOBAL_PLACE_TCL = flow/common/post_global_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
+
+include flow/common/cts.mk
+include flow/common/route.mk

@@ -1,4 +1,4 @@
-# Helpers shared by the macro placement scripts
+# Helpers of the macro placement scripts
 
 # Macro instances of one master, sorted by name
 proc macros_of {master_name} {

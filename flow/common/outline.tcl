@@ -23,22 +23,24 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core on a grid of two rows, near the plan's aspect or at a given die width
+# The die goes on 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows
+# and M4 tracks), so that the partition's pins land on the top's tracks
+# wherever the top puts it. The margin is a multiple of both.
 set core_area [expr {$macro_area + $cell_area * $::env(KTEX_GROWTH) / $::env(KTEX_UTILIZATION)}]
-set grid 0.54
+set x_grid 0.432
+set y_grid 2.16
 set margin $::env(KTEX_CORE_MARGIN)
 if {[info exists ::env(KTEX_WIDTH)]} {
-  set core_width [expr {$grid * floor(($::env(KTEX_WIDTH) - 2 * $margin) / $grid)}]
-  set core_height [expr {$grid * ceil($core_area / $core_width / $grid)}]
+  set core_width [expr {$x_grid * floor(($::env(KTEX_WIDTH) - 2 * $margin) / $x_grid + 1e-6)}]
 } else {
-  set core_width [expr {$grid * ceil(sqrt($core_area / $::env(KTEX_ASPECT)) / $grid)}]
-  set core_height [expr {$grid * ceil($core_width * $::env(KTEX_ASPECT) / $grid)}]
+  set core_width [expr {$x_grid * ceil(sqrt($core_area / $::env(KTEX_ASPECT)) / $x_grid - 1e-6)}]
 }
+set core_height [expr {$y_grid * ceil($core_area / $core_width / $y_grid - 1e-6)}]
 
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width [format %.3f [expr {$core_width + 2 * $margin}]]
+set die_height [format %.3f [expr {$core_height + 2 * $margin}]]
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
-set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set ::env(CORE_AREA) [list $margin $margin [format %.3f [expr {$margin + $core_width}]] [format %.3f [expr {$margin + $core_height}]]]
 
 puts [format "Outline: cells %.1f um2 as scan twins, macros with halos %.1f um2, die %.2f x %.2f um" \
   $cell_area $macro_area $die_width $die_height]

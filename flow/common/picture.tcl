@@ -1,4 +1,4 @@
-# Picture of the placed partition, from placed.def in the current folder
+# Picture of a partition from its DEF (KTEX_DEF), in the current folder
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,5 +8,5 @@ foreach vt {R L SL} {
 foreach lef [lmap name {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} {string cat $platform/lef/$name.lef}] {
   read_lef $lef
 }
-read_def placed.def
-save_image -width 1200 $::env(KTEX_LEVEL).png
+read_def $::env(KTEX_DEF)
+save_image -width 1200 $::env(KTEX_PICTURE)

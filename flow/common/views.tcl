@@ -1,4 +1,4 @@
-# Abstract of the placed partition at one corner (KTEX_CORNER)
+# Abstract of the routed partition at one corner (KTEX_CORNER)
 #
 # Each corner runs in a session of its own, because with several corners
 # loaded every view takes the slow corner's clock-to-output.
@@ -15,21 +15,19 @@ set suffix [dict get {slow ss typical tt fast ff} $corner]
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_6_place_repair.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# The view is written from the constraints without the port drivers, because
-# the model would otherwise count the driver of the clock port into every arc.
-set source [open $::env(RESULTS_DIR)/3_place.sdc]
-set constraints [split [read $source] \n]
-close $source
-set path $::env(OBJECTS_DIR)/${level}_views.sdc
-set sink [open $path w]
-puts $sink [join [lsearch -all -inline -not -glob $constraints {set_driving_cell *}] \n]
-close $sink
-read_sdc $path
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# The functional constraints, read as after the tree, but without the port
+# drivers, because the model would otherwise count the driver of the clock
+# port into every arc.
+set ::clock_tree_built 1
+rename set_driving_cell ktex_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc constraints/${level}_func.sdc
+rename set_driving_cell {}
+rename ktex_set_driving_cell set_driving_cell
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${level}_$suffix -cell_name $level $views/${level}_$suffix.lib
 if {$corner eq "slow"} {

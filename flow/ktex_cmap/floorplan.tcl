@@ -2,10 +2,13 @@
 
 source flow/common/scan_swap.tcl
 source flow/common/keep_out.tcl
+source flow/common/channel.tcl
 
-# The sensor's 4 um halo reaches 4 um into the middle of the north edge.
+# The sensor's 4 um halo reaches 4 um into the north edge under the sensor,
+# 11 um to each side of its centre. The blockage takes 0.5 um more each way
+# for the sensor's snap to the track grid and the lanes' to their step.
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
-set middle [expr {$width / 2}]
-keep_out [expr {$middle - 11}] [expr {$height - 4}] [expr {$middle + 11}] $height
+set centre [sensor_centre $width [lane_width]]
+keep_out [expr {$centre - 11.5}] [expr {$height - 4}] [expr {$centre + 11.5}] $height
