@@ -52,3 +52,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Scan ports have no budget in the specification; a quarter of the period serves both modes
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 25]
+output_pct = [0, 25]
