@@ -19,7 +19,7 @@ help:
 	@echo "  ci            what continuous integration runs"
 
 LEVELS_ALL := ktex_lane ktex_cmap ktex_top
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # sign-off's source checks on every level
 .PHONY: ci-function
@@ -30,7 +30,7 @@ ci-function:
 
 # sign-off's early check on every placed level
 .PHONY: ci-early
-ci-early: place-ktex_lane place-ktex_cmap place-ktex_top
+ci-early: place-ktex_lane place-ktex_cmap views-ktex_lane views-ktex_cmap place-ktex_top
 	for level in $(LEVELS_ALL); do \
 	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def --out $(BUILD)/ci/$$level.early || exit 1; \
 	done

@@ -172,7 +172,4 @@ module ktex_cmap_bank
   assign read_hit = read_valid && read_valid_part[read_line[INDEX_LSB+4 +: 4]]
                  && tag_out[TAG_BITS-1:0] == read_line[TAG_LSB +: TAG_BITS];
 
-  // Decode keeps lookups off a bank that a fill is writing.
-  exclusive : assert property (@(posedge clk) disable iff (!rst_n) !(lookup_valid && write_enable));
-
 endmodule

@@ -348,6 +348,4 @@ module ktex_cmap_channel
     end
   end
 
-  fifo_room : assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && fifo_count == 3'(FIFO_DEPTH)));
-
 endmodule

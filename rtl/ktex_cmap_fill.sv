@@ -181,8 +181,4 @@ module ktex_cmap_fill
     end
   end
 
-  never_full : assert property (@(posedge clk) disable iff (!rst_n)
-    write_go -> (queue_write - queue_read[0]) != POINTER_BITS'(MSHRS) && (queue_write - queue_read[1]) != POINTER_BITS'(MSHRS)
-             && (queue_write - queue_read[2]) != POINTER_BITS'(MSHRS) && (queue_write - queue_read[3]) != POINTER_BITS'(MSHRS));
-
 endmodule

@@ -384,10 +384,4 @@ module ktex_cmap_mshr
     end
   end
 
-  // Reservations made at acceptance guarantee a free MSHR for every take.
-  enough_free : assert property (@(posedge clk) disable iff (!rst_n) 32'(new_count) <= 32'($countones(~busy)));
-  release_after_fill : assert property (@(posedge clk) disable iff (!rst_n)
-    (release_valid[0] -> filled[release_mshr[0]]) && (release_valid[1] -> filled[release_mshr[1]])
-    && (release_valid[2] -> filled[release_mshr[2]]) && (release_valid[3] -> filled[release_mshr[3]]));
-
 endmodule

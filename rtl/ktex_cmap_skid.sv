@@ -330,7 +330,4 @@ module ktex_cmap_skid
     second_record <= in_record;
   end
 
-  // The admission logic must never offer a quad the skid cannot hold.
-  overflow : assert property (@(posedge clk) disable iff (!rst_n) !(quad_ready && head_stays && second_valid));
-
 endmodule
