@@ -9,6 +9,12 @@ BUILD := build
 # build is a link into the machine's cache, whose folder may not exist yet
 $(shell test -L $(BUILD) && mkdir -p "$$(readlink -f $(BUILD))")
 RTL_FILES ?= rtl/ktex_pkg.sv $(filter-out rtl/ktex_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# Each partition synthesizes only its own sources, so that an edit elsewhere
+# does not rebuild it.
+RTL_FILES_ktex_lane := rtl/ktex_pkg.sv $(sort $(wildcard rtl/ktex_lane*.sv)) rtl/ktex_rf_128x64.sv rtl/ktex_clock_gate.sv
+RTL_FILES_ktex_cmap := rtl/ktex_pkg.sv $(sort $(wildcard rtl/ktex_cmap*.sv)) rtl/ktex_sram_256x64.sv \
+  rtl/ktex_sram_256x32.sv rtl/ktex_clock_gate.sv
 PARTITIONS := ktex_lane ktex_cmap
 comma := ,
 
@@ -40,7 +46,7 @@ orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
 # Synthesis reads a copy of the RTL, which the equivalence check reads too,
 # so that both see the same text while the RTL is being edited.
-rtl_copy = $(addprefix $(BUILD)/$(1)/synth/rtl/,$(notdir $(RTL_FILES)))
+rtl_copy = $(addprefix $(BUILD)/$(1)/synth/rtl/,$(notdir $(RTL_FILES_$(1))))
 
 # What each stage reads beyond the stage before it. The cmap's lane windows
 # and sensor blockage follow the lane's outline, of which only the size counts.
@@ -60,12 +66,12 @@ define partition_rules
 
 # synthesis at the slow corner
 $(BUILD)/$(1)/stamps/synth: FORCE
-	$$(call content_stamp,$$@,$$(RTL_FILES) tools/synth.tcl constraints/$(1)_func.sdc constraints/$(1)_common.tcl,$$(RTL_FILES))
+	$$(call content_stamp,$$@,$$(RTL_FILES_$(1)) tools/synth.tcl constraints/$(1)_func.sdc constraints/$(1)_common.tcl,$$(RTL_FILES_$(1)))
 
 $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth
 	rm -rf $(BUILD)/$(1)/synth
 	mkdir -p $(BUILD)/$(1)/synth/rtl
-	cp $$(RTL_FILES) $(BUILD)/$(1)/synth/rtl/
+	cp $$(RTL_FILES_$(1)) $(BUILD)/$(1)/synth/rtl/
 	SYNTH_SOURCES="$$(call rtl_copy,$(1))" THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  $(SYNTH_EXE) tools/synth.tcl $(1) $(BUILD)/$(1)/synth > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
