@@ -41,7 +41,7 @@ R11   minor    Sensor hold on ``trim``/``en`` at FF             Falling-edge lau
 R12   minor    Top chains mixing clocks shift across skew       One domain per chain                            scan shift simulation; shift timing
 R13   minor    ``pm_trip`` acts on a stale reading              Reading-valid bit cleared by disable and        ``registers``, ``resets``
                                                                 sensor reset
-R14   minor    After one domain's reset its configuration      Fabric side sends the configuration again       ``resets``, ``reset_min``
+R14   minor    After one domain's reset its configuration       Fabric side sends the configuration again       ``resets``, ``reset_min``
                copy is at defaults
 R15   minor    ``REWEIGHT_UNITS`` below 4 misses 4.5 Gpixels/s  Keep 4 unless the lane is far over its size     trial synthesis record
 R16   minor    Rotated SRAMs lose their grid connection         SRAMs upright (R0 or MY)                        floorplan check; sign-off grid and macros

@@ -237,22 +237,20 @@ inputs and 50 ps on outputs. The fill ports are register to register
 through the top's two-entry buffers, so the cycle between them and the cmap
 is split in half.
 
-======================================== ========== ========== ===========================
-Partition port                           Input (ps) Output (ps) Derivation
-======================================== ========== ========== ===========================
-lane ``pix_valid``, ``pix_data``         577                   cmap 45% + channel 20%
-lane ``pix_ready``                                  595        channel 17% + cmap 50%
-lane ``rel_*``                                      533        channel 20% + cmap 40%
-lane ``tap_*``                           520        540        490 + top buffer
-cmap ``quad_*``                          385        405        355 + top buffer
-cmap ``laneN_pix_valid``, ``_data``                 488        channel 20% + lane 35%
-cmap ``laneN_pix_ready``                 444                   lane 33% + channel 17%
-cmap ``laneN_rel_*``                     533                   lane 40% + channel 20%
-cmap ``fill_*``                          444        444        half the cycle to the top's
-                                                               fill buffers
-``rst_core_n``                           355                   60% left for the reset tree
-``cfg_*``, ``evt_*``, ``scan_*``         444        444        half the cycle each side
-======================================== ========== ========== ===========================
+.. csv-table::
+   :header: Partition port, Input (ps), Output (ps), Derivation
+
+   "lane ``pix_valid``, ``pix_data``", 577, , cmap 45% + channel 20%
+   lane ``pix_ready``, , 595, channel 17% + cmap 50%
+   lane ``rel_*``, , 533, channel 20% + cmap 40%
+   lane ``tap_*``, 520, 540, 490 + top buffer
+   cmap ``quad_*``, 385, 405, 355 + top buffer
+   "cmap ``laneN_pix_valid``, ``laneN_pix_data``", , 488, channel 20% + lane 35%
+   cmap ``laneN_pix_ready``, 444, , lane 33% + channel 17%
+   cmap ``laneN_rel_*``, 533, , lane 40% + channel 20%
+   cmap ``fill_*``, 444, 444, half the cycle to the top's fill buffers
+   ``rst_core_n``, 355, , 60% left for the reset tree
+   "``cfg_*``, ``evt_*``, ``scan_*``", 444, 444, half the cycle each side
 
 In shift mode every port gets half of the 10 ns period on each side. The
 scan ports have no budget in functional mode, where a quarter of the

@@ -1,0 +1,22 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at SS for setup and
+at FF for hold, in ps; area is the standard-cell area in um2. The records
+beside this table give the paths, the cause and the fix. Figures from the
+flow are the flow's own; sign-off's figures are in ``signoff.csv`` and in
+the excerpts of each record.
+
+.. csv-table::
+   :header: Run, Level, Stage reached, WNS, TNS, Hold, Overflow, DRC, Cells, Area, Record
+
+   001, all, synthesis, , , , , , see record, , 001_trial_synthesis
+   002, ktex_cmap, synthesis (before), -187, -50399, , , , 26998, , 002_cmap_quad_input
+   002, ktex_cmap, synthesis (after), +28, -1931, , , , 28256, , 002_cmap_quad_input
+   003, ktex_cmap, placement (barred cells), -22.1, , , , , , , 003_partition_placement
+   003, ktex_cmap, placement (40/20/40 split), -37.8, -4182, , , , , , 003_partition_placement
+   003, ktex_lane, placement, +59.3, 0, -18.7, 0.0985, , 8831, 1534.7, 003_partition_placement
+   003, ktex_cmap, placement, +47.8, 0, -2.8, 0.0987, , 30530, 4962.8, 003_partition_placement
+   004, ktex_lane, detailed route (first), , , , none, 618, , , 004_partition_route
+   004, ktex_lane, GDS, +30.7, 0, +7.3, none, 0, 9529, 1616.8, 004_partition_route
+   004, ktex_cmap, GDS, +22.9, 0, +4.2, 23 tracks, 0, 35221, 5439.6, 004_partition_route
