@@ -22,6 +22,10 @@ SYNTH_EXE := gatesyn
 LAYOUT_EXE := /usr/local/bin/laypnr
 PICTURE_EXE := openroad
 EQUIVALENCE_EXE := eqcheck
+SIM_EXE := poppy
+
+# $(call simulate,FILE_LIST,TOP): the simulator, four-state, run at once
+simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads 4
 
 .PHONY: FORCE
 FORCE:
