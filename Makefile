@@ -6,6 +6,7 @@
 include tools/flow.mk
 -include model/murphi/model.mk
 -include flow/ktex_top/top.mk
+include scripts/checks.mk
 
 .PHONY: help
 help:
@@ -17,6 +18,7 @@ help:
 	@echo "  ci-flow       lane through global placement, with its checks"
 	@echo "  equiv-lane  the lane's last netlist of ci-flow against the RTL"
 	@echo "  ci            what continuous integration runs"
+	@echo "  scan-shift four-state flat-timing   the project's own simulations and flat timing"
 
 LEVELS_ALL := ktex_lane ktex_cmap ktex_top
 CI_CHECKS ?= lock,design,bench,coverage,mutants

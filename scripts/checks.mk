@@ -1,0 +1,58 @@
+# The project's own checks: scan shift, four-state reset and flat timing.
+# The simulator's command line comes from tools/ as $(call simulate,FILES,TOP).
+
+CHECKS ?= $(BUILD)/checks
+STA ?= sta
+STA_THREADS ?= 2
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_LEVELS := ktex_lane ktex_cmap ktex_top
+scan_netlists_ktex_lane := $(BUILD)/ktex_lane/final.v
+scan_netlists_ktex_cmap := $(BUILD)/ktex_cmap/final.v
+scan_netlists_ktex_top := $(BUILD)/ktex_top/final.v $(BUILD)/ktex_lane/final.v $(BUILD)/ktex_cmap/final.v
+
+# A check that can't reach the simulator fails.
+define need_simulator
+@test -n '$(call simulate,FILES,TOP)' || { echo "FAIL: tools/ defines no simulator command (simulate)"; exit 1; }
+endef
+
+# scan shift through every chain of a routed level
+define scan_shift_rules
+.PHONY: scan-shift-$(1)
+scan-shift-$(1):
+	$$(need_simulator)
+	rm -rf $(CHECKS)/scan_shift/$(1)
+	python3 scripts/scan_shift.py prepare --top $(1) --work $(CHECKS)/scan_shift/$(1) \
+	  --kit $(CELL_MODELS) $(addprefix --netlist ,$(scan_netlists_$(1)))
+	cd $(CHECKS)/scan_shift/$(1) && $$(call simulate,files.f,scan_shift_tb) > simulation.log 2>&1 \
+	  || { tail -20 simulation.log; exit 1; }
+	python3 scripts/scan_shift.py check --top $(1) --work $(CHECKS)/scan_shift/$(1) \
+	  > $(CHECKS)/scan_shift/$(1)/result.txt; status=$$$$?; cat $(CHECKS)/scan_shift/$(1)/result.txt; exit $$$$status
+endef
+
+$(foreach level,$(SCAN_LEVELS),$(eval $(call scan_shift_rules,$(level))))
+
+.PHONY: scan-shift
+scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
+
+# reset of the top's RTL from an unknown state
+.PHONY: four-state
+four-state:
+	$(need_simulator)
+	rm -rf $(CHECKS)/four_state
+	python3 scripts/four_state.py --out $(CHECKS)/four_state/files.f
+	cd $(CHECKS)/four_state && $(call simulate,files.f,four_state_tb) > simulation.log 2>&1; status=$$?; \
+	  tail -3 simulation.log; test $$status -eq 0 && grep -q 'four-state reset: PASS' simulation.log
+
+# setup and hold of the whole top, partitions flat, in each mode and corner
+FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS))
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	rm -rf $(CHECKS)/flat_timing/$*
+	mkdir -p $(CHECKS)/flat_timing/$*
+	KTEX_LEVEL=ktex_top KTEX_MODE=$(word 1,$(subst -, ,$*)) KTEX_CORNER=$(word 2,$(subst -, ,$*)) \
+	  KTEX_BUILD=$(BUILD) KTEX_OUT=$(CHECKS)/flat_timing/$* FLOW_HOME=$(FLOW_HOME) \
+	  $(STA) -no_splash -threads $(STA_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$*/timing.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|  |Found|group|flat timing|\w+ +-?[0-9.]+ )' $(CHECKS)/flat_timing/$*/timing.log; exit $$status
