@@ -11,5 +11,6 @@ ktex_lane,hold_slack_ns,0.0075
 ktex_lane,period_ns,0.888
 ktex_lane,power_mw,4.00599
 ktex_lane,setup_slack_ns,0.035899
+ktex_lane,synth_cells,7917
 ktex_lane,timed_endpoints,11182
 ktex_lane,wire_length_um,44711.4

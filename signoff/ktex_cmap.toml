@@ -36,12 +36,29 @@ model = ["macros/tdsensor/tdsensor.sv"]
 
 [[allow]]
 what = "unread_input"
-names = ["quad_data[95:76]", "quad_data[223:204]", "quad_data[351:332]", "quad_data[479:460]", "scan_mode"]
+names = [
+  "quad_data[76]", "quad_data[77]", "quad_data[78]", "quad_data[79]", "quad_data[80]", "quad_data[81]", "quad_data[82]", "quad_data[83]",
+  "quad_data[84]", "quad_data[85]", "quad_data[86]", "quad_data[87]", "quad_data[88]", "quad_data[89]", "quad_data[90]", "quad_data[91]",
+  "quad_data[92]", "quad_data[93]", "quad_data[94]", "quad_data[95]", "quad_data[204]", "quad_data[205]", "quad_data[206]", "quad_data[207]",
+  "quad_data[208]", "quad_data[209]", "quad_data[210]", "quad_data[211]", "quad_data[212]", "quad_data[213]", "quad_data[214]", "quad_data[215]",
+  "quad_data[216]", "quad_data[217]", "quad_data[218]", "quad_data[219]", "quad_data[220]", "quad_data[221]", "quad_data[222]", "quad_data[223]",
+  "quad_data[332]", "quad_data[333]", "quad_data[334]", "quad_data[335]", "quad_data[336]", "quad_data[337]", "quad_data[338]", "quad_data[339]",
+  "quad_data[340]", "quad_data[341]", "quad_data[342]", "quad_data[343]", "quad_data[344]", "quad_data[345]", "quad_data[346]", "quad_data[347]",
+  "quad_data[348]", "quad_data[349]", "quad_data[350]", "quad_data[351]", "quad_data[460]", "quad_data[461]", "quad_data[462]", "quad_data[463]",
+  "quad_data[464]", "quad_data[465]", "quad_data[466]", "quad_data[467]", "quad_data[468]", "quad_data[469]", "quad_data[470]", "quad_data[471]",
+  "quad_data[472]", "quad_data[473]", "quad_data[474]", "quad_data[475]", "quad_data[476]", "quad_data[477]", "quad_data[478]", "quad_data[479]",
+  "scan_mode",
+]
 reason = "bits 95:76 of each pixel record are reserved and ignored (interface specification, Pixel record); the cmap has no reset synchronizer for scan_mode to bypass"
 
 [[allow]]
 what = "constant_output"
-names = ["fill_req_data[31:29]", "fill_req_data[63:36]"]
+names = [
+  "fill_req_data[29]", "fill_req_data[30]", "fill_req_data[31]", "fill_req_data[36]", "fill_req_data[37]", "fill_req_data[38]", "fill_req_data[39]", "fill_req_data[40]",
+  "fill_req_data[41]", "fill_req_data[42]", "fill_req_data[43]", "fill_req_data[44]", "fill_req_data[45]", "fill_req_data[46]", "fill_req_data[47]", "fill_req_data[48]",
+  "fill_req_data[49]", "fill_req_data[50]", "fill_req_data[51]", "fill_req_data[52]", "fill_req_data[53]", "fill_req_data[54]", "fill_req_data[55]", "fill_req_data[56]",
+  "fill_req_data[57]", "fill_req_data[58]", "fill_req_data[59]", "fill_req_data[60]", "fill_req_data[61]", "fill_req_data[62]", "fill_req_data[63]",
+]
 reason = "these bits of a fill request are 0 (interface specification, Fill requests and responses)"
 
 [[inserted]]
