@@ -261,6 +261,9 @@ module ktex_tb;
   longint window_start = NEVER;
   longint window_end = NEVER;
   longint window_quads = 0;
+  longint ready_watch_start = NEVER;
+  longint ready_watch_end = NEVER;
+  longint ready_lows = 0;
   longint requests_seen[$];
 
   // offers still waiting for ready at the last edge
@@ -329,6 +332,8 @@ module ktex_tb;
 
         if (tap_ready != '1)
           board.ready_since = now + 1;
+        if (now >= ready_watch_start && now < ready_watch_end && quad_ready !== 1'b1)
+          ready_lows++;
         if (quad_taken) begin
           board.accept_quad(quad_data, now);
           last_accept = now;
@@ -782,6 +787,23 @@ module ktex_tb;
     return 1'b1;
   endfunction
 
+  // With no fill outstanding, no replay pending, tap ports ready, pixels
+  // at most 2:1 and the lines of each quad in distinct banks, quad_ready
+  // must stay 1 over the watched cycles.
+  task automatic watch_ready(longint start, longint stop);
+    ready_lows = 0;
+    ready_watch_start = start;
+    ready_watch_end = stop;
+  endtask
+
+  task automatic check_ready(string what);
+    if (ready_lows > 0)
+      fail($sformatf("quad_ready was 0 in %0d of %0d cycles under %s", ready_lows, ready_watch_end - ready_watch_start,
+                     what));
+    ready_watch_start = NEVER;
+    ready_watch_end = NEVER;
+  endtask
+
   // sustained workload and its throughput window
   task automatic test_workload();
     bit [LINE_ADDR_BITS-1:0] lines[$];
@@ -818,8 +840,33 @@ module ktex_tb;
     @(posedge clk_core);
     window_start = core_cycle + 256;
     window_end = window_start + 4096;
+    watch_ready(window_start, window_end);
     wait_sent();
     wait_quiet();
+    check_ready("a stream of all-hit quads");
+    if (window_quads != window_end - window_start)
+      fail($sformatf("%0d quads accepted in a window of %0d cycles of all-hit quads, expected one a cycle", window_quads,
+                     window_end - window_start));
+
+    // Gaps in the stream must not close the link either. The returns of
+    // quads whose pixels share a line are then counted in idle cycles.
+    quad_gap_percent = 30;
+    for (int q = 0; q < 1200; ) begin
+      bit [QUAD_BITS-1:0] quad;
+      if (walk_quad(column, row, frame, quad)) begin
+        quad_queue.push_back(quad);
+        q++;
+      end
+      column = (column + 3) % 64;
+      row = column < 3 ? (row + 1) % 32 : row;
+    end
+    @(posedge clk_core);
+    watch_ready(core_cycle + 16, core_cycle + 1200);
+    wait_sent();
+    wait_quiet();
+    check_ready("a stream of all-hit quads with gaps");
+    quad_gap_percent = 0;
+
     check_counters();
     $display("FIGURE pixels_per_kcycle %0.1f", real'(window_quads * 4) * 1000.0 / real'(window_end - window_start));
     $display("FIGURE hit_latency %0d", board.max_hit_latency);
@@ -830,6 +877,7 @@ module ktex_tb;
   // misses, merges, joins, fill back-pressure and exhaustion
   task automatic test_misses();
     bit [LINE_ADDR_BITS-1:0] pool[$];
+    bit [LINE_ADDR_BITS-1:0] spread_lines[$];
     bit [LINE_ADDR_BITS-1:0] warm_lines[$];
     longint quads_before;
 
@@ -940,7 +988,129 @@ module ktex_tb;
       wait_quiet();
     end
     fill_req_ready_percent = 100;
+
+    // Hits and new lines, offered back to back with the fills held. Hits
+    // return their reservations while later quads are accepted, and still
+    // no quad may take a seventeenth MSHR. The stream stops with at most
+    // three MSHRs unreserved.
+    spread_lines = {};
+    for (int i = 0; i < 16; i++)
+      spread_lines.push_back(fresh_line_at(2'(i % BANKS), 8'(8'h30 + i)));
+    warm(spread_lines);
+    for (int round = 0; round < 12; round++) begin
+      fill_credit = 0;
+      for (int q = 0; q < 40; q++) begin
+        bit [LINE_ADDR_BITS-1:0] lines[LANES];
+        int new_percent;
+        int shift;
+        new_percent = chance(30) ? 100 : chance(50) ? 0 : 30;
+        shift = random_range(0, BANKS - 1);
+        for (int lane = 0; lane < LANES; lane++) begin
+          int bank;
+          bank = round % 2 == 0 ? (lane + shift) % BANKS : random_range(0, BANKS - 1);
+          if (lane > 0 && chance(25))
+            lines[lane] = lines[lane - 1];
+          else if (chance(new_percent))
+            lines[lane] = fresh_line_at(2'(bank), 8'(8'h80 + random_range(0, 127)));
+          else
+            lines[lane] = spread_lines[bank + BANKS * random_range(0, 3)];
+        end
+        send_lines(lines);
+      end
+      core_cycles(300);
+      if (board.cache.pending() > MSHRS || board.cache.pending() < MSHRS - 3)
+        fail($sformatf("with responses held under hits and misses, %0d fill requests are pending, expected %0d to %0d",
+                       board.cache.pending(), MSHRS - 3, MSHRS));
+      fill_credit = -1;
+      fill_latency_min = 0;
+      fill_latency_max = 4;
+      wait_sent();
+      wait_quiet();
+    end
+
+    // A quad that hits two or three of its lines, followed at once by quads
+    // of new lines, with the fills held. Its returns arrive while the next
+    // quads are accepted, with few MSHRs left.
+    for (int setup = 0; setup < 12; setup++) begin
+      bit [LINE_ADDR_BITS-1:0] lines[LANES];
+      int shift;
+      fill_credit = 0;
+      repeat (setup % 3) send_new_lines();
+      if (setup % 3 > 0) begin
+        wait_sent();
+        core_cycles(40);
+      end
+      repeat (setup / 6) send_new_lines();
+      shift = random_range(0, BANKS - 1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int bank;
+        bank = (lane + shift) % BANKS;
+        if (lane < 2 + (setup / 3) % 2)
+          lines[lane] = spread_lines[bank + BANKS * random_range(0, 3)];
+        else
+          lines[lane] = fresh_line_at(2'(bank), 8'(8'h80 + random_range(0, 127)));
+      end
+      send_lines(lines);
+      repeat (5) send_new_lines();
+      core_cycles(200);
+      if (board.cache.pending() > MSHRS || board.cache.pending() < MSHRS - 3)
+        fail($sformatf("with responses held after a partly hitting quad, %0d fill requests are pending, expected %0d to %0d",
+                       board.cache.pending(), MSHRS - 3, MSHRS));
+      fill_credit = -1;
+      wait_sent();
+      wait_quiet();
+    end
     check_counters();
+  endtask
+
+  // one quad of four new lines in four banks
+  task automatic send_new_lines();
+    bit [LINE_ADDR_BITS-1:0] lines[LANES];
+    int shift;
+    shift = random_range(0, BANKS - 1);
+    for (int lane = 0; lane < LANES; lane++)
+      lines[lane] = fresh_line_at(2'((lane + shift) % BANKS), 8'(8'h80 + random_range(0, 127)));
+    send_lines(lines);
+  endtask
+
+  // One quad with the pixels of a chosen set on distinct lines of one bank.
+  // Each other pixel repeats one of those lines or takes a line of
+  // another bank. Beside three such lines it always takes another bank, so
+  // that exactly three lines of the quad share the bank.
+  task automatic send_bank_pattern(bit [LINE_ADDR_BITS-1:0] bank_lines[$], bit [LINE_ADDR_BITS-1:0] other_lines[$]);
+    bit [LINE_ADDR_BITS-1:0] lines[LANES];
+    bit [LANES-1:0] apart;
+    int first;
+    int choice;
+    choice = random_range(0, 19);
+    if (choice < 5)
+      apart = 4'b1110;
+    else if (choice < 10)
+      apart = 4'b1101;
+    else if (choice < 13)
+      apart = 4'b1111;
+    else if (choice < 15)
+      apart = chance(50) ? 4'b1011 : 4'b0111;
+    else if (choice < 17)
+      apart = 4'(3 << random_range(0, 2));
+    else
+      apart = 4'(1 << random_range(0, 3));
+    first = random_range(0, bank_lines.size() - 1);
+    for (int lane = 0, k = 0; lane < LANES; lane++)
+      if (apart[lane]) begin
+        lines[lane] = bank_lines[(first + k) % bank_lines.size()];
+        k++;
+      end
+    for (int lane = 0; lane < LANES; lane++)
+      if (!apart[lane]) begin
+        if ($countones(apart) == 3 || chance(50))
+          lines[lane] = pick(other_lines);
+        else
+          for (int other = 0; other < LANES; other++)
+            if (apart[other])
+              lines[lane] = lines[other];
+      end
+    send_lines(lines);
   endtask
 
   // four lines of one bank in every quad, with fills arriving
@@ -1007,6 +1177,39 @@ module ktex_tb;
       wait_quiet();
     end
 
+    // Held fills of one bank are released under a mix of quads with one to
+    // four lines in that bank, so forced writes meet every decode depth.
+    for (int round = 0; round < 2 * BANKS; round++) begin
+      bit [1:0] bank;
+      bit [LINE_ADDR_BITS-1:0] other_lines[$];
+      bank = 2'(round % BANKS);
+      bank_lines = {};
+      other_lines = {};
+      for (int i = 0; i < 12; i++)
+        bank_lines.push_back(fresh_line_at(bank, 8'(8'h50 + i)));
+      for (int i = 0; i < 6; i++)
+        other_lines.push_back(fresh_line_at(bank + 2'(1 + i % 3), 8'(8'h50 + i)));
+      warm(bank_lines);
+      warm(other_lines);
+      for (int burst = 0; burst < 8; burst++) begin
+        fill_credit = 0;
+        fill_latency_min = 0;
+        fill_latency_max = 0;
+        for (int q = 0; q < 2; q++) begin
+          bit [LINE_ADDR_BITS-1:0] lines[LANES];
+          for (int lane = 0; lane < LANES; lane++)
+            lines[lane] = fresh_line_at(bank, 8'(8'ha0 + q * 4 + lane));
+          send_lines(lines);
+        end
+        for (int q = 0; q < 60; q++)
+          send_bank_pattern(bank_lines, other_lines);
+        core_cycles(random_range(8, 40));
+        fill_credit = -1;
+        wait_sent();
+        wait_quiet();
+      end
+    end
+
     // all-hit quads with two-, three- and four-way conflicts in any bank,
     // some with 4:1 pixels, back to back
     bank_lines = {};
@@ -1065,7 +1268,7 @@ module ktex_tb;
       for (int lane = 0; lane < LANES; lane++)
         tap_ready_percent[lane] = phase % 4 == 3 ? 100 : random_range(20, 95);
       if (phase % 6 == 5)
-        tap_block = 4'(1 << (phase % 4));
+        tap_block = 4'(1 << (phase / 6));
       send_mix(120, warm_lines, 20, phase % 2 == 0 ? 2 : 4);
       core_cycles(300);
       tap_block = '0;
@@ -1074,6 +1277,20 @@ module ktex_tb;
     for (int lane = 0; lane < LANES; lane++)
       tap_ready_percent[lane] = 100;
     wait_quiet();
+
+    // One slow lane with short fills, so the other lanes release each MSHR
+    // long before it does
+    fill_latency_min = 0;
+    fill_latency_max = 2;
+    for (int round = 0; round < 2 * LANES; round++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        tap_ready_percent[lane] = lane == round % LANES ? 10 : 100;
+      send_mix(250, warm_lines, 75, 1);
+      wait_sent();
+      for (int lane = 0; lane < LANES; lane++)
+        tap_ready_percent[lane] = 100;
+      wait_quiet();
+    end
     check_counters();
   endtask
 
