@@ -68,13 +68,15 @@ set_input_delay {*}$sns_edge -min 0 [get_ports scan_in[23]]
 set_output_delay {*}$sns_edge -max 2500 [get_ports scan_out[23]]
 set_output_delay {*}$sns_edge -min 0 [get_ports scan_out[23]]
 
-# scan_en reaches registers of all three clocks
+# scan_en reaches registers of all three clocks. It is timed against
+# clk_core, whose tree is balanced to the partitions and so arrives about
+# 300 ps after the other two. Taken against the fabric or sensor clock as
+# well, an enable that changes just after their edge would have to be held
+# 300 ps longer for every clk_core register. Its hold into the clk_fab
+# registers falls under the crossing's hold exception below, and it reaches
+# them that much after their own edge.
 set_input_delay {*}$core_edge -max 2500 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-set_input_delay {*}$fab_edge -max 2500 -add_delay [get_ports scan_en]
-set_input_delay {*}$fab_edge -min 0 -add_delay [get_ports scan_en]
-set_input_delay {*}$sns_edge -max 2500 -add_delay [get_ports scan_en]
-set_input_delay {*}$sns_edge -min 0 -add_delay [get_ports scan_en]
 
 # clock crossings
 # The functional crossings stay in the netlist during shift. They go through

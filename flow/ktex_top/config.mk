@@ -22,10 +22,21 @@ export MACRO_PLACE_HALO = 1 1
 export KTEX_MACRO_HALO = 1.0
 export TAPCELL_TCL = flow/ktex_top/tapcell.tcl
 export PDN_TCL = flow/ktex_top/pdn.tcl
-export POST_PDN_TCL = flow/ktex_top/supply_pins.tcl
+export POST_PDN_TCL = flow/ktex_top/post_pdn.tcl
+
+# placement, with the top's own scan chains after global placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/ktex_top/post_global_place.tcl
+
+# clock trees, then each partition's clock delay ahead of the repair
+export POST_CTS_TCL = flow/ktex_top/post_cts.tcl
 
 # routing: the partitions end at M6, the top at M7, and M8 and M9 carry power
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = tools/noise_cures.tcl
 
-# placement
-export PLACE_DENSITY = 0.60
+# GDS: the partitions' own layouts go in whole. The sensor has none, nor have
+# the SRAMs inside the partitions.
+export ADDITIONAL_GDS = $(abspath $(KTEX_BUILD)/ktex_lane/final.gds $(KTEX_BUILD)/ktex_cmap/final.gds)
+export GDS_ALLOW_EMPTY = fake.*|tdsensor
+export PRE_FINAL_REPORT_TCL = flow/ktex_top/final_rc.tcl

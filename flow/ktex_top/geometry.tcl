@@ -1,5 +1,7 @@
 # Top floorplan geometry, shared by the pin and macro placement hooks
 
+source [file join [file dirname [info script]] .. common channel.tcl]
+
 namespace eval ::ktex_top {
     variable channel 10.0
     variable north_strip 4.0
@@ -80,27 +82,25 @@ proc ::ktex_top::origins {} {
         error "floorplan: the cmap ends [expr {$cmap_y - $die_y0}] um above the south edge, too close for the quad port buffers"
     }
 
-    # Lanes and cmap share the east edge, so the lanes stand above the cmap.
-    # The west region is what the wider of the two leaves free.
+    # The cmap takes the east side, and the lanes and the sensor stand over it
+    # where its own pins and keep-outs expect them.
     set east [expr {$die_x1 - $side}]
-    set lane_pitch [snap_down [expr {$lane_w + $channel}] $x_step]
-    set lane0_x [expr {[snap_down [expr {$east - $lane_w}] $x_step] - 3 * $lane_pitch}]
     set cmap_x [snap_down [expr {$east - $cmap_w}] $x_step]
+    set lane0_x [expr {$cmap_x + [lane_centre $cmap_w $lane_w 0] - $lane_w / 2}]
     if {$lane0_x < $die_x0 || $cmap_x < $die_x0 + $west_region} {
         error "floorplan: the lanes or the cmap and the west region do not fit the die's width"
     }
     set origins {}
     set index 0
     foreach lane $lanes {
-        dict set origins [$lane getName] [list [expr {$lane0_x + $index * $lane_pitch}] $lane_y]
+        dict set origins [$lane getName] [list [expr {$cmap_x + [lane_centre $cmap_w $lane_w $index] - $lane_w / 2}] $lane_y]
         incr index
     }
     dict set origins [$cmap getName] [list $cmap_x $cmap_y]
 
-    # sensor centred under the channel between lanes 1 and 2
-    set lane1_x [lindex [dict get $origins [[lindex $lanes 1] getName]] 0]
-    set lane2_x [lindex [dict get $origins [[lindex $lanes 2] getName]] 0]
-    set middle [expr {($lane1_x + $lane_w + $lane2_x) / 2}]
+    # The sensor snaps to the track grid, which the cmap's and the lanes'
+    # keep-outs allow for.
+    set middle [expr {$cmap_x + [sensor_centre $cmap_w $lane_w]}]
     set sensor_x [expr {$track * round(($middle - $sensor_w / 2) / $track)}]
     dict set origins [$sensor getName] [list $sensor_x $sensor_y]
 

@@ -19,8 +19,7 @@ lassign [::ktex_top::master_size ktex_lane] lane_w lane_h
 lassign [::ktex_top::master_size ktex_cmap] cmap_w cmap_h
 lassign [::ktex_top::master_size tdsensor] sensor_w sensor_h
 
-set lane_pitch [::ktex_top::snap_down [expr {$lane_w + $::ktex_top::channel}] $::ktex_top::x_step]
-set lanes_w [expr {3 * $lane_pitch + $lane_w}]
+set lanes_w [expr {3 * [lane_pitch $lane_w] + $lane_w}]
 set cmap_side_w [expr {$::ktex_top::west_region + $cmap_w}]
 set width [expr {2 * $::ktex_top::side + $::ktex_top::x_step + max($lanes_w, $cmap_side_w)}]
 set height [expr {$::ktex_top::south_strip + $cmap_h + $sensor_h + $lane_h + $::ktex_top::north_strip}]

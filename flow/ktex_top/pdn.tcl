@@ -33,3 +33,9 @@ add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 0.856 -pitch 2.8 -of
 add_pdn_stripe -grid sensor -layer M8 -width 1.6 -pitch 10.0 -number_of_straps 1 -offset 2.0 -nets {VDD_SNS}
 add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid sensor -layers {M7 M8} -cut_pitch 0.078
+
+# The sensor's ground reached the top's straps only through the one M7 strap
+# that the generator lengthens, and dropped 2.4% there. An M8 strap under the
+# top's M9 ground straps takes it up to them directly.
+add_pdn_stripe -grid sensor -layer M8 -width 1.6 -pitch 10.0 -number_of_straps 1 -offset 7.6 -nets {VSS}
+add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114

@@ -3,7 +3,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_6_place_repair_timing.odb
+read_db $::env(RESULTS_DIR)/3_6_place_repair.odb
 read_sdc $::env(RESULTS_DIR)/3_place.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

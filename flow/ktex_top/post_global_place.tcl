@@ -1,0 +1,29 @@
+# After global placement: the top's scan chains, then port buffers
+source flow/ktex_top/scan_stitch.tcl
+source flow/common/port_buffers.tcl
+
+# Quad and tap port buffers at their ports
+#
+# The strips between the die edge and the cmap or the lanes are 4 um high.
+# Routability-driven placement spread half of the quad buffers sideways out
+# of the south strip, and their wires along it overflowed the first global
+# route. Each buffer goes back straight inside its port, and detailed
+# placement takes it to the nearest free site.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(quad|tap[0-9])_} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set buffer [[lindex $iterms 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax] - [[$buffer getMaster] getWidth]) / 2}]
+  set y [expr {[$pin yMin] <= [$die yMin] ? [$die yMin] : [$die yMax] - $row_height}]
+  $buffer setLocation $x $y
+  incr moved
+}
+puts "Port buffers: $moved quad and tap buffers moved to their ports"
