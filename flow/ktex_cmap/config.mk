@@ -18,3 +18,4 @@ export PRE_IO_PLACEMENT_TCL = flow/ktex_cmap/pins.tcl
 
 # placement
 export PLACE_DENSITY = 0.64
+export KTEX_M5_PITCH = 2.7
