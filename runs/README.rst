@@ -20,3 +20,11 @@ the excerpts of each record.
    004, ktex_lane, detailed route (first), , , , none, 618, , , 004_partition_route
    004, ktex_lane, GDS, +30.7, 0, +7.3, none, 0, 9529, 1616.8, 004_partition_route
    004, ktex_cmap, GDS, +22.9, 0, +4.2, 23 tracks, 0, 35221, 5439.6, 004_partition_route
+   006, ktex_top, clock tree (before the partition delay), -18.2, -576, +7.8, , , , , 006_top_route
+   006, ktex_top, global route (crosstalk buffering), , , , 125224 tracks, , , , 006_top_route
+   006, ktex_top, global route (quad buffers spread), , , , 3358 tracks, , , , 006_top_route
+   006, ktex_top, detailed route (pins under straps), , , , , 2, , , 006_top_route
+   006, ktex_top, GDS, +19.4, 0, +5.9, 146 tracks, 0, 5694, 764.5, 006_top_route
+   005, ktex_lane, sign-off PASS, +35.9, 0, +7.5, none, 0, 9529, 1616.8, 005_lane_signoff
+   007, ktex_cmap, sign-off FAIL (ir), +35.0, 0, +5.2, 23 tracks, 0, 35221, 5439.6, 007_cmap_signoff
+   007, ktex_cmap, GDS (M5 at 2.7 um), +26.8, 0, +5.9, , 0, 35293, 5441.1, 007_cmap_signoff
