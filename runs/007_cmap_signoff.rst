@@ -12,8 +12,8 @@ failed::
   SIGNOFF FAIL ktex_cmap (not signed off): 25 passed; failed: structure, ir
 
 Sign-off reads no bit ranges in ``[[allow]]``, so the reserved pixel bits
-and the constant fill-request bits are now listed one by one (passed in a
-later structure run of the top's configuration style). The drop is worst
+and the constant fill-request bits are now listed one by one; the
+structure check has not been run again on the cmap since. The drop is worst
 between the SRAM columns, where clock buffers draw from M2 rails fed by M5
 straps 5.4 um apart. The cmap's power on the workload is 11.1 mW, about
 the lane's density, but the SRAM halos interrupt the grid around the
