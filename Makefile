@@ -39,3 +39,15 @@ ci-early: place-ktex_lane place-ktex_cmap views-ktex_lane views-ktex_cmap place-
 
 .PHONY: ci
 ci: ci-function ci-flow equiv-lane ci-early check-floorplan-ktex_lane check-floorplan-ktex_cmap check-floorplan-ktex_top
+
+# Every level from a clean checkout to GDS, sign-off of each level
+# (partitions first, since the top's levels check reads their runs), then
+# the project's own checks. It runs outside CI; its failures are the next
+# work, so every step runs and the target fails at the end if any did.
+.PHONY: signoff
+signoff: final-ktex_lane final-ktex_cmap views-ktex_lane views-ktex_cmap final-ktex_top
+	status=0; \
+	for level in $(LEVELS_ALL); do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) -k scan-shift four-state flat-timing || status=1; \
+	$(MAKE) -k layout-checks PARTITION_DEF=final.def || status=1; \
+	exit $$status
