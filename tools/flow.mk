@@ -59,6 +59,7 @@ floorplan_inputs = constraints/$(1)_* flow/common/common.mk flow/common/pre_floo
   flow/common/channel.tcl flow/common/macro_util.tcl flow/common/taps.tcl flow/common/pdn.tcl \
   flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl
 floorplan_text_ktex_cmap = $(shell grep -m1 -h SIZE $(BUILD)/ktex_lane/views/ktex_lane.lef 2>/dev/null)
+floorplan_after_ktex_cmap = $(BUILD)/ktex_lane/views/ktex_lane.lef
 global_place_inputs = flow/$(1)/pins.tcl flow/common/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/port_buffers.tcl
 place_inputs = flow/common/repair_place.tcl flow/common/report_place.tcl
 cts_inputs = flow/common/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl
@@ -86,7 +87,7 @@ $(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/stamps/synth
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
 # floorplan, macros, taps and grid, with the scan swap
-$(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/synth/$(1).v FORCE
+$(BUILD)/$(1)/stamps/floorplan: $(BUILD)/$(1)/synth/$(1).v $(floorplan_after_$(1)) FORCE
 	$$(call content_stamp,$$@,$$< $$(call floorplan_inputs,$(1)),$$(floorplan_text_$(1)))
 
 $(call orfs_results,$(1))/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan
