@@ -81,3 +81,17 @@ Setup slack is +17.7 ps at SS; hold is +7.1 ps at FF in functional mode and
 All figures rest on the partitions' timing views and on the sensor's and
 SRAMs' typical-only models, so they are estimates, and the top is not timed
 flat across both levels here.
+
+The whole sign-off run of the top on this layout (build/signoff/ktex_top)
+ends in FAIL with 25 checks passed. Structure and crossings fail for want of
+configuration entries (the ``--only`` run above passes with them). Levels
+fails because the cmap's own whole run fails (structure and drop). The
+record check has no row for the top yet. DRC fails on the top's own grid::
+
+  fail rule/V6.S.1-2-3: 8128 of 'Min. spacing between V6 : 45nm' at
+  (10.64, 83.97) in ktex_top ...
+
+All of them lie outside the partitions, in the via stacks that join the
+top's M2 rails to its M7 straps, which have no cut pitch of their own. That
+connection needs a ``-cut_pitch`` as the M6 to M7 ones have; this is not yet
+done or checked.
