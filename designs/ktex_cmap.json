@@ -39,6 +39,7 @@
       "rtl/ktex_lane_tap.sv",
       "rtl/ktex_lane_weight.sv",
       "rtl/ktex_reset_sync.sv",
+      "rtl/ktex_scan_mux.sv",
       "rtl/ktex_rf_128x64.sv",
       "rtl/ktex_sync.sv",
       "rtl/ktex_top.sv",

@@ -38,6 +38,7 @@
       "rtl/ktex_cmap_mshr.sv",
       "rtl/ktex_cmap_skid.sv",
       "rtl/ktex_reset_sync.sv",
+      "rtl/ktex_scan_mux.sv",
       "rtl/ktex_sram_256x32.sv",
       "rtl/ktex_sram_256x64.sv",
       "rtl/ktex_sync.sv",

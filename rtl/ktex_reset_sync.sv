@@ -15,6 +15,11 @@ module ktex_reset_sync (
   end
 
   // Bypassed in scan mode so that the reset input controls the domain directly
-  assign reset_out_n = scan_mode ? reset_in_n : second_stage;
+  ktex_scan_mux u_bypass (
+    .scan_mode (scan_mode),
+    .test_in   (reset_in_n),
+    .func_in   (second_stage),
+    .mux_out   (reset_out_n)
+  );
 
 endmodule

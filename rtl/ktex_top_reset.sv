@@ -27,7 +27,12 @@ module ktex_top_reset (
   end
 
   // In scan mode the reset input acts on the logic directly
-  assign logic_rst_n = scan_mode ? reset_in_n : running;
+  ktex_scan_mux u_bypass (
+    .scan_mode (scan_mode),
+    .test_in   (reset_in_n),
+    .func_in   (running),
+    .mux_out   (logic_rst_n)
+  );
 
   // port outputs change only after a clock edge
   assign port_open = synced_rst_n & port_open_q;

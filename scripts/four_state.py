@@ -7,7 +7,8 @@ from pathlib import Path
 
 # The bench goes first, so that its time unit holds for the RTL after it.
 BENCH = "scripts/four_state.sv"
-MODELS = ["macros/cells/ICGx1_ASAP7_75t_R.sv", "macros/sram/fakeram_256x64.sv",
+MODELS = ["macros/cells/ICGx1_ASAP7_75t_R.sv", "macros/cells/INVx1_ASAP7_75t_R.sv",
+          "macros/cells/AO22x1_ASAP7_75t_R.sv", "macros/sram/fakeram_256x64.sv",
           "macros/sram/fakeram7_256x32.sv", "macros/sram/fakeregfile_128x64.sv",
           "tb/ktex_sensor_stim.sv", "macros/tdsensor/tdsensor.sv"]
 

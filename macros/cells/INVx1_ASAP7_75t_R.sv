@@ -1,0 +1,9 @@
+// Behavioural model of the kit's inverter, for our own simulations
+module INVx1_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule
