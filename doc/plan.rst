@@ -274,12 +274,47 @@ Clock gates are ``ICGx1`` cells with their test enable on ``scan_en``.
 Floorplan
 ---------
 
-The outline is about 236 x 196 um until the partitions' routed sizes set it
-at RTL freeze. Data flows north: quads enter at the south edge into the
-cmap, the cmap-to-lane buses cross a 10 um horizontal channel, and the four
-lanes sit in a row along the north edge with their tap ports above them.
-The fill port, AHB-Lite and the trip flag leave on the west edge from the
-top's west region beside the cmap.
+Data flows north: quads enter at the south edge into the cmap, the
+cmap-to-lane buses cross a 10 um horizontal channel, and the four lanes sit
+in a row along the north edge with their tap ports above them. The fill
+port, AHB-Lite and the trip flag leave on the west edge from the top's west
+region beside the cmap.
+
+Outline
+~~~~~~~
+
+The outline is fixed at RTL freeze at **220.644 x 186.570 um (1.18:1),
+41,166 um2**. It follows from the partitions' synthesized cell areas at 56%
+utilization, as the floorplan scripts compute it:
+
+.. csv-table::
+   :header: Item, Lane, Cmap
+
+   "Cells, as their scan twins", 1464.0 um2, 4677.3 um2
+   "Cells with 6% for buffers and the tree, at 56%", 2771.1 um2, 8853.4 um2
+   "SRAMs with their 2 um halos", 929.5 um2, 6086.7 um2
+   Core area needed, 3700.6 um2, 14940.1 um2
+   Core width (chosen below), 44.928 um, 191.808 um
+   Core height (rounded up to rows of 2.16 um), 84.24 um, 79.92 um
+   Die with 1.08 um margins, 47.088 x 86.400 um, 193.968 x 82.080 um
+
+The partitions' widths are the free choice, and we chose them for the
+top's aspect. The four lanes stand 57.024 um apart (a 9.936 um channel)
+over the cmap, so the row of lanes is 218.16 um wide. The cmap is as wide
+as that row less the top's 24 um west region, which holds the top's own
+logic (about 900 um2 of cells at half density beside the cmap). With 1 um
+sides and one 0.432 um placement step the die is 220.644 um wide. In height
+it stacks a 4 um strip for the quad port buffers, the cmap, the 10 um
+channel that holds the sensor, a lane and a 4 um strip for the tap port
+buffers, 186.570 um in all after rounding to the top's rows. A wider lane
+would move the aspect above 1.2:1, and the lane's replay SRAM stack (two
+33.6 um SRAMs with their halos, 75.2 um above the sensor keep-out) leaves
+little room for a shorter one.
+
+The routed partitions come out at 57.5% (lane) and 60.4% (cmap) in run
+008, because placement adds buffers and the clock tree beyond the 6%
+allowance. The die area of 41,166 um2 is the specification's goal on
+``die_area_um2`` from RTL freeze on.
 
 The sensor sits in the horizontal channel, centred under the channel
 between lane 1 and lane 2. Its 4 um halo reaches into the lower corners of

@@ -8,11 +8,9 @@ include flow/common/common.mk
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
-# Floorplan: the plan's width of 184 um, which the top's row of lanes fixes,
-# and the height that 56% utilization needs. The first syntheses came out at
-# 1.3 to 1.6 times the estimate, which at the plan's aspect would overrun the
-# top's west region.
-export KTEX_WIDTH = 184
+# Floorplan: the width of the top's row of lanes less its west region, and
+# the height that 56% utilization needs (plan, Floorplan)
+export KTEX_WIDTH = 194.35
 export MACRO_PLACEMENT_TCL = flow/ktex_cmap/macros.tcl
 export PRE_IO_PLACEMENT_TCL = flow/ktex_cmap/pins.tcl
 

@@ -8,8 +8,9 @@ include flow/common/common.mk
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# floorplan: about 51 x 114 um in the plan
-export KTEX_ASPECT = 2.235
+# Floorplan: the width that puts the top's outline near 1.2:1 (plan,
+# Floorplan), and the height that 56% utilization needs
+export KTEX_WIDTH = 47.5
 export MACRO_PLACEMENT_TCL = flow/ktex_lane/macros.tcl
 export PRE_IO_PLACEMENT_TCL = flow/ktex_lane/pins.tcl
 
