@@ -45,7 +45,7 @@ package ktex_model;
     $display("BENCH FAIL at %0t ps: %s", $time, message);
     if (failures >= failure_limit) begin
       $display("BENCH FAIL stopped after %0d failures", failures);
-      $finish;
+      $fatal(1);
     end
   endfunction
 

@@ -1291,7 +1291,59 @@ module ktex_tb;
         tap_ready_percent[lane] = 100;
       wait_quiet();
     end
+
+    for (int stuffing = 0; stuffing <= 12; stuffing++)
+      release_against_reuse(stuffing);
     check_counters();
+  endtask
+
+  // Lane 2 holds MSHR 14 after its fill, while the other lanes have
+  // released it and only MSHRs 12, 13 and 15 are free. Lane 2 is stalled
+  // behind a number of hits, so its FILL waits in the cmap, and a quad of
+  // four new lines must wait until lane 2 has released MSHR 14 as well. A
+  // quad let in earlier hands lane 2 a reused MSHR whose table entry still
+  // holds the old line.
+  task automatic release_against_reuse(int stuffing);
+    bit [LINE_ADDR_BITS-1:0] hit_lines[LANES];
+    bit [LINE_ADDR_BITS-1:0] lines[LANES];
+
+    for (int lane = 0; lane < LANES; lane++)
+      hit_lines[lane] = fresh_line_at(2'(lane), 8'(8'h60 + lane));
+    warm('{hit_lines[0], hit_lines[1], hit_lines[2], hit_lines[3]});
+    fill_latency_min = 0;
+    fill_latency_max = 0;
+
+    // MSHRs 0 to 11, then 12 to 14 for lanes 0 to 2
+    fill_credit = 0;
+    repeat (3) send_new_lines();
+    for (int lane = 0; lane < LANES; lane++)
+      lines[lane] = lane < 3 ? fresh_line_at(2'(lane), 8'(8'h80 + random_range(0, 127))) : hit_lines[lane];
+    send_lines(lines);
+    wait_sent();
+    core_cycles(40);
+
+    // every fill before MSHR 14's, then 0 to 11 taken again behind lane 2
+    fill_credit = MSHRS - 2;
+    core_cycles(300);
+    tap_block[2] = 1'b1;
+    for (int q = 0; q < stuffing; q++)
+      send_lines(hit_lines);
+    repeat (3) send_new_lines();
+    core_cycles(80);
+
+    // MSHR 14's fill, then lane 2 drains
+    fill_credit = 1;
+    send_new_lines();
+    core_cycles(60);
+    tap_block[2] = 1'b0;
+    core_cycles(200);
+
+    // the fills of MSHRs 0 to 11, then those of the last quad
+    fill_credit = 3 * LANES;
+    core_cycles(300);
+    fill_credit = -1;
+    wait_sent();
+    wait_quiet();
   endtask
 
   // invalidate against fills in flight, lookups in flight and idle
@@ -1984,7 +2036,7 @@ module ktex_tb;
   initial begin
     #400us;
     fail("watchdog: the run did not finish in 400 us of simulated time");
-    $finish;
+    $fatal(1);
   end
 
   // run
@@ -2027,8 +2079,10 @@ module ktex_tb;
     $display("FIGURE cycles %0d", core_cycle);
     if (failures == 0)
       $display("BENCH PASS");
-    else
+    else begin
       $display("BENCH FAIL with %0d failures", failures);
+      $fatal(1);
+    end
     $finish;
   end
 
