@@ -283,8 +283,8 @@ region beside the cmap.
 Outline
 ~~~~~~~
 
-The outline is fixed at RTL freeze at **220.644 x 186.570 um (1.18:1),
-41,166 um2**. It follows from the partitions' synthesized cell areas at 56%
+The outline is fixed at RTL freeze at **220.644 x 182.250 um (1.21:1),
+40,212 um2**. It follows from the partitions' synthesized cell areas at 56%
 utilization, as the floorplan scripts compute it:
 
 .. csv-table::
@@ -295,8 +295,8 @@ utilization, as the floorplan scripts compute it:
    "SRAMs with their 2 um halos", 929.5 um2, 6086.7 um2
    Core area needed, 3700.6 um2, 14940.1 um2
    Core width (chosen below), 44.928 um, 191.808 um
-   Core height (rounded up to rows of 2.16 um), 84.24 um, 79.92 um
-   Die with 1.08 um margins, 47.088 x 86.400 um, 193.968 x 82.080 um
+   Core height (rounded down to rows of 2.16 um), 82.08 um, 77.76 um
+   Die with 1.08 um margins, 47.088 x 84.240 um, 193.968 x 79.920 um
 
 The partitions' widths are the free choice, and we chose them for the
 top's aspect. The four lanes stand 57.024 um apart (a 9.936 um channel)
@@ -306,15 +306,17 @@ logic (about 900 um2 of cells at half density beside the cmap). With 1 um
 sides and one 0.432 um placement step the die is 220.644 um wide. In height
 it stacks a 4 um strip for the quad port buffers, the cmap, the 10 um
 channel that holds the sensor, a lane and a 4 um strip for the tap port
-buffers, 186.570 um in all after rounding to the top's rows. A wider lane
-would move the aspect above 1.2:1, and the lane's replay SRAM stack (two
-33.6 um SRAMs with their halos, 75.2 um above the sensor keep-out) leaves
-little room for a shorter one.
+buffers, 182.250 um in all after rounding to the top's rows. A wider lane
+would move the aspect further above 1.2:1, and a narrower one would need a
+taller lane, whose replay SRAM stack already fills its height (two 33.6 um
+SRAMs with their halos, 75.2 um above the sensor keep-out).
 
-The routed partitions come out at 57.5% (lane) and 60.4% (cmap) in run
-008, because placement adds buffers and the clock tree beyond the 6%
-allowance. The die area of 41,166 um2 is the specification's goal on
-``die_area_um2`` from RTL freeze on.
+The core heights are rounded down, so that utilization stays at or above
+56%: rounded up, both partitions placed at 54.7%. At placement the lane
+reads 56.6% and the cmap 57.3%, and routed 59.7% and 63.4%, because
+repair and the clock tree add cells beyond the 6% allowance. The die area
+of 40,212 um2 is the specification's goal on ``die_area_um2`` from RTL
+freeze on.
 
 The sensor sits in the horizontal channel, centred under the channel
 between lane 1 and lane 2. Its 4 um halo reaches into the lower corners of

@@ -113,4 +113,4 @@ output_pct = [0, 25]
 # The outline fixed at RTL freeze (plan, Floorplan)
 [[goal]]
 figure = "die_area_um2"
-max = 41166
+max = 40213

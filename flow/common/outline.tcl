@@ -35,7 +35,9 @@ if {[info exists ::env(KTEX_WIDTH)]} {
 } else {
   set core_width [expr {$x_grid * ceil(sqrt($core_area / $::env(KTEX_ASPECT)) / $x_grid - 1e-6)}]
 }
-set core_height [expr {$y_grid * ceil($core_area / $core_width / $y_grid - 1e-6)}]
+# Rounded down to whole rows: rounded up, both partitions placed at 54.7%
+# against the 56% target.
+set core_height [expr {$y_grid * floor($core_area / $core_width / $y_grid + 1e-6)}]
 
 set die_width [format %.3f [expr {$core_width + 2 * $margin}]]
 set die_height [format %.3f [expr {$core_height + 2 * $margin}]]

@@ -132,9 +132,14 @@ LEVELS := ktex_lane ktex_cmap ktex_top
 # Each level's routed layout once it exists, its placed one until then
 layout_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/placed.def)
 
+# A partition's floorplan is checked as placed, since fill cells would count
+# in its density, and the top's as routed, so that fill in a channel or in
+# the sensor's halo is seen.
+floorplan_def = $(if $(filter ktex_top,$(1)),$(call layout_def,$(1)),$(BUILD)/$(1)/placed.def)
+
 .PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level))
 $(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%:
-	CHECK_LEVEL=$* CHECK_DEF=$(BUILD)/$*/placed.def CHECK_LEFS="$(check_lefs_$*)" FLOW_HOME=$(FLOW_HOME) \
+	CHECK_LEVEL=$* CHECK_DEF=$(call floorplan_def,$*) CHECK_LEFS="$(check_lefs_$*)" FLOW_HOME=$(FLOW_HOME) \
 	  CHECK_PARTITION_DEFS="$(if $(filter ktex_top,$*),$(foreach level,$(PARTITIONS),$(level)=$(call layout_def,$(level))))" \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
