@@ -185,7 +185,11 @@ later, so no port takes a transfer while the logic behind it is in reset
 and no port output changes between clock edges. The partitions receive
 the core reset through one more register and use it synchronously,
 because no ASAP7 scan flip-flop has an asynchronous reset. In scan mode
-the synchronizers are bypassed.
+the synchronizers are bypassed. Each bypass select is an inverter and an
+AO22 cell placed by hand in the RTL and kept through synthesis, so that
+with ``scan_mode`` at 0 the raw reset stops at the AO22's own pins. Left to
+synthesis, the select was merged into OA222 gates with a redundant
+consensus term, through which the raw reset reached the partitions' pins.
 
 The minimum reset length of 40 ns is set by the slowest clock that must see
 each reset. A sensor reset must reach the fabric side so that it sends the

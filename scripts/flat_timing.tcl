@@ -87,6 +87,8 @@ if {$level eq "ktex_top"} {
         set cells [get_cells u_lane$lane/*]
         lappend groups inside_lane$lane 1 [list -from $cells -to $cells]
     }
+    set cells [get_cells u_cmap/*]
+    lappend groups inside_cmap 1 [list -from $cells -to $cells]
     lappend groups tap_outputs 1 [list -to [get_ports {tap*_valid tap*_data[*]}]]
     lappend groups tap_inputs 1 [list -from [get_ports tap*_ready]]
     lappend groups clk_sns 1 [list -to [get_clocks clk_sns]]

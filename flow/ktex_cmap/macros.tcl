@@ -22,7 +22,14 @@ foreach data_inst $data tag_inst $tags {
 
   lassign [macro_size $data_inst] width height
   set y [snap [expr {($core_lly + $core_ury - $height) / 2}] 2.16]
-  set x [snap_up [expr {$bank_llx + $halo}] 0.432]
+  # Bank 0's data SRAM goes flush with the west core edge. Rounded up to the
+  # grid, it left a 0.38 um channel between its halo and the edge, where the
+  # grid generator put 24 nm straps whose vias broke V5.M5.EN.1.
+  if {$bank == 0} {
+    set x [snap [expr {$bank_llx + $halo}] 0.432]
+  } else {
+    set x [snap_up [expr {$bank_llx + $halo}] 0.432]
+  }
   place_macro -macro_name [$data_inst getName] -location [list $x $y] -orientation MY -exact
 
   lassign [macro_size $tag_inst] width height

@@ -38,11 +38,16 @@ for {set x [expr {1.5 + 0.012}]} {$x < $width - 1.5} {set x [expr {$x + 0.048}]}
   }
   if {!$blocked} { lappend tracks $x }
 }
-set quad {}
+# The handshake goes in the middle, beside the admission logic, with the
+# data bits of pixels 0 and 1 to its west and of pixels 2 and 3 to its
+# east. At the east end, quad_ready took 590 ps from the clock to the pin.
+set data {}
 foreach bterm [$block getBTerms] {
-  if {[string match quad_* [$bterm getName]]} { lappend quad [$bterm getName] }
+  if {[string match {quad_data*} [$bterm getName]]} { lappend data [$bterm getName] }
 }
-set quad [lsort -dictionary $quad]
+set data [lsort -dictionary $data]
+set half [expr {[llength $data] / 2}]
+set quad [concat [lrange $data 0 [expr {$half - 1}]] quad_valid quad_ready [lrange $data $half end]]
 set step [expr {[llength $tracks] / double([llength $quad])}]
 set index 0
 foreach name $quad {
