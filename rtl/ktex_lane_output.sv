@@ -17,7 +17,7 @@ module ktex_lane_output
   logic [TAP_PORT_BITS-1:0] skid_data;
   logic                     open;
   logic                     skid_clk;
-  logic                     out_clk;
+  logic [TAP_SLOTS-1:0]     out_clk;
 
   // tap_ready arrives late, so it reaches only the output gate's enable and the two valid bits
   assign open = tap_ready || !tap_valid;
@@ -48,17 +48,22 @@ module ktex_lane_output
     skid_data <= format_data;
   end
 
-  // output register
-  ktex_clock_gate u_out_gate (
-    .clk       (clk_core),
-    .rst_n     (rst_core_n),
-    .enable    (open && (skid_valid || format_valid)),
-    .scan_en   (scan_en),
-    .gated_clk (out_clk)
-  );
+  // Output register, with a clock gate for each tap slot. Behind one gate
+  // the subtree to 192 registers put the gate's clock pin about 150 ps ahead
+  // of them, too early for tap_ready at its enable: flat timing missed that
+  // path by 19 ps.
+  for (genvar slot = 0; slot < TAP_SLOTS; slot++) begin : g_slot
+    ktex_clock_gate u_out_gate (
+      .clk       (clk_core),
+      .rst_n     (rst_core_n),
+      .enable    (open && (skid_valid || format_valid)),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk[slot])
+    );
 
-  always_ff @(posedge out_clk) begin
-    tap_data <= skid_valid ? skid_data : format_data;
+    always_ff @(posedge out_clk[slot]) begin
+      tap_data[slot*TAP_BITS +: TAP_BITS] <= skid_valid ? skid_data[slot*TAP_BITS +: TAP_BITS] : format_data[slot*TAP_BITS +: TAP_BITS];
+    end
   end
 
 endmodule
