@@ -16,3 +16,9 @@ export PRE_IO_PLACEMENT_TCL = flow/ktex_lane/pins.tcl
 
 # placement
 export PLACE_DENSITY = 0.64
+
+# Clock tree repair with 15 ps of hold margin. At the common 5 ps the lane
+# met hold alone (+6.9 ps at FF), but flat timing of the top missed by
+# 5.1 ps inside the lanes in shift mode, where the tree above them differs
+# from the ideal clock pin of their own run. It costs about 800 buffers.
+export HOLD_SLACK_MARGIN = 15

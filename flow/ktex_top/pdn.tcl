@@ -13,7 +13,18 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 3.776 -pitch 8.64 -offset 2.0 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0 -nets {VDD VSS}
+# One M9 ground strap crosses the sensor, 3 um in from its west edge, where
+# the sensor's M8 ground strap meets it. With the straps at a fixed offset
+# none crossed the sensor of the 220 um outline, and the sensor's ground
+# dropped 2.73% through the one lengthened M7 strap.
+set sensor_x 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "tdsensor"} {
+    set sensor_x [ord::dbu_to_microns [[$inst getBBox] xMin]]
+  }
+}
+set m9_offset [expr {fmod($sensor_x + 3.0 - 10.8, 21.6)}]
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset $m9_offset -nets {VDD VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 # The via stacks from the rails to M7 space their V6 cuts 34 nm apart by
 # default, and the deck wants 45 nm (V6.S.1-2-3, 8,128 markers in run 006).
