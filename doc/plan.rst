@@ -237,7 +237,10 @@ register at its pins; ``pix_ready`` leaves two lane registers through one
 gate and drives the cmap's 88-bit output load, so it gives the lane 33%,
 the channel 17% and the cmap 50%; the release signals are registered at
 both ends and split 40/20/40. The top adds a port buffer of about 30 ps on
-inputs and 50 ps on outputs. The fill ports are register to register
+inputs and 50 ps on outputs. On the routed top a quad or tap input takes 80
+to 105 ps at SS from the port to the partition's pin (the port's 10 fF
+load, its buffer and the port-open gate), so the partitions' own slack
+carries the difference (run 009). The fill ports are register to register
 through the top's two-entry buffers, so the cycle between them and the cmap
 is split in half.
 

@@ -5,7 +5,9 @@ One row for each run that decided something. Slack is at SS for setup and
 at FF for hold, in ps; area is the standard-cell area in um2. The records
 beside this table give the paths, the cause and the fix. Figures from the
 flow are the flow's own; sign-off's figures are in ``signoff.csv`` and in
-the excerpts of each record.
+the excerpts of each record. The layout pictures beside them are drawn by
+the flow's picture step and reduced to 1,000 pixels and 128 colours with
+ImageMagick before they are committed.
 
 .. csv-table::
    :header: Run, Level, Stage reached, WNS, TNS, Hold, Overflow, DRC, Cells, Area, Record
@@ -28,3 +30,14 @@ the excerpts of each record.
    005, ktex_lane, sign-off PASS, +35.9, 0, +7.5, none, 0, 9529, 1616.8, 005_lane_signoff
    007, ktex_cmap, sign-off FAIL (ir), +35.0, 0, +5.2, 23 tracks, 0, 35221, 5439.6, 007_cmap_signoff
    007, ktex_cmap, GDS (M5 at 2.7 um), +26.8, 0, +5.9, , 0, 35293, 5441.1, 007_cmap_signoff
+   008, ktex_top, global route (first reshape), , , , 478 tracks, , , , 008_outline
+   008, ktex_top, detailed route (first reshape), , , , , 11, , , 008_outline
+   008, ktex_lane, placement (height rounded up), , , , , , , , 008_outline
+   008, ktex_cmap, sign-off FAIL (drc), +37.7, 0, +5.1, , 1, 35431, 5496.8, 008_outline
+   008, ktex_top, GDS (quad_ready at the east end), +0.9, 0, +8.1, , 0, 5544, 761.3, 008_outline
+   009, ktex_top, sign-off stopped (VSS drop 2.73%), , , , , , , , 009_signoff
+   009, ktex_top, flat timing (one output clock gate), -19.0, , -12.1, , , , , 009_signoff
+   009, ktex_lane, sign-off PASS, +24.1, 0, +12.9, , 0, 10319, 1685.5, 009_signoff
+   009, ktex_cmap, sign-off PASS, +37.2, 0, +3.9, , 0, 35468, 5454.1, 009_signoff
+   009, ktex_top, sign-off PASS, +9.9, 0, +6.8, 4 tracks, 0, 5631, 765.1, 009_signoff
+   009, ktex_top, flat timing, -8.1, , -10.8, , , , , 009_signoff

@@ -11,48 +11,70 @@ analog team's thermal and droop sensor.
 
 ![Routed top level](runs/ktex_top_routed.png)
 
-**Status: not signed off.** Every level is routed to GDS. The lane is
-signed off (SIGNOFF PASS). The cmap and the top have open items, listed in
-`signoff/pending` and below. RTL freeze has not been declared.
+**Status: every level signed off (SIGNOFF PASS), flat timing open.** The
+lane, the cmap and the top each pass a whole `signoff run` in both modes
+(run 009). Our own flat timing across the levels misses by up to 10.8 ps
+and stays open, as listed below and in `signoff/pending`.
+
+**RTL freeze** is declared at commit `47acce1`: the RTL in `rtl/` is as
+that commit left it. From here on an RTL change needs a reason from a
+report, a review finding or a failing test. The outline fixed with it is
+220.644 x 182.250 um (1.21:1, 40,212 um2), derived in the plan's Floorplan
+section, and it is a goal of the top's sign-off run.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs on the layouts built by the
-scripts of commit `da4914a` (lane: run 005; cmap: run 007; top: run 006), except where a row
-names another run. The run records are in `runs/`.
+Figures come from the whole sign-off runs of run 009, on the layouts that
+the scripts of commit `8d2f167` build, except where a row names another
+source. The run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +35.9 ps, cmap +35.0 ps, top +17.7 ps (sign-off); flat across levels -6.6 ps on one reset path | runs 005-007; flat timing, func at SS only |
-| Hold at FF, both modes | slack >= 0 | lane +7.5, cmap +5.2, top +1.9 ps | runs 005-007 |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +24.1, cmap +37.2, top +9.9 ps | run 009, sign-off |
+| Hold at FF, both modes | slack >= 0 | lane +12.9, cmap +3.9, top +6.8 ps | run 009, sign-off |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | setup -8.1 ps (func, SS), hold -10.8 ps (func and shift, FF); shift at SS passes | run 009, own flat timing |
 | Throughput | 4.5 Gpixels/s | 4.50 (4,000 pixels per 1,000 cycles) | workload run, all levels |
 | Quad to tap on a hit | at most 15 cycles | 10 on the workload; 15 at most over all runs | bench assertion in every run |
-| Cells | about 112,000 | 62,352 placed over all levels (lane 7,911 x 4, cmap 26,940, top 3,768 logic cells) | top run 006; see run 001 |
-| Partition utilization | 56% | 56% at placement; routed lane 58.8%, cmap 60.3% | own utilization check |
-| Channels, sensor halo, pin sides, orientation | at most 10 um, halo free | 0 faults at every level | own floorplan check |
-| SLVT share | at most 35% | lane 2.3%, cmap 7.7%, top 6.8% | own SLVT check |
-| Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | lane 0.22%; cmap 0.73% (0.43% at the committed 2.7 um straps); top 0.91% | runs 005-007 |
-| SRAM power | 3 mW (256-word), 4 mW (1R1W) | at most 0.20 mW (256-word), 0.21 mW (1R1W) | own SRAM power check on the workload |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%; cmap 28 of 30 and 17 of 20 | sign-off |
+| Outline | near 1.2:1, fixed at RTL freeze | 220.644 x 182.250 um, 1.21:1, 40,212 um2 | plan, Floorplan; top's goals |
+| Cells | about 112,000 | 61,887 by sign-off's count over all levels (synthesized: lane 7,826 x 4, cmap 26,976, top 3,673); 82,375 placed with repair buffers and clock trees | run 009; see run 001 |
+| Partition utilization | 56% | placed lane 56.9%, cmap 57.2%; routed 61.9% and 62.8% | own floorplan and utilization checks |
+| Channels, sensor halo, pin sides, orientation | at most 10 um, halo free | 0 faults at every level, the top as routed | own floorplan check |
+| SLVT share | at most 35% | lane 3.6%, cmap 7.8%, top 2.0% | own SLVT check |
+| Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | lane 0.40%, cmap 0.33%, top 1.00% (VSS), VDD_SNS 0.37% | run 009, sign-off |
+| SRAM power | 3 mW (256-word), 4 mW (1R1W) | at most 0.205 mW (256-word), 0.214 mW (1R1W) | own SRAM power check on the workload |
+| Scan | every chain shifts | 4 chains a partition, 24 at the top, all pass | own scan shift simulation |
+| Reset from an unknown state | no control output unknown | passes, 3,070 samples | own four-state simulation |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; lane 30/30 and 19/20, cmap 29/30 and 17/20, top 30/30 and 19/20 | run 009, sign-off |
 
 ## Open items
 
-- The cmap's drop share: the committed grid passes a power and drop run
-  (0.43%), but its whole sign-off run has not been repeated, and the top
-  was built on the cmap from before that change.
-- The top's DRC: 8,128 V6 spacing markers in the top grid's M6 to M7 via
-  arrays, which need a wider cut pitch.
-- The top's reset crossing: sign-off finds the raw core reset reaching
-  the partitions' pins through the scan-mode reset bypass, and our flat
-  timing shows the same path missing its bound by 6.6 ps. Flat timing in
-  shift mode and at FF was not run after that failure.
-- Three cmap mutants survive (a forced fill write during a deep quad, an
-  MSHR released without one lane's release, a one-cycle-late admission);
-  two more change nothing a port shows.
-- The lane is 40% of its estimated size. Its reweight products are 4 x
+- Flat timing fails at SS in func mode by 8.1 ps (`quad_data[100]` to the
+  cmap's admission register) and 6.8 ps (`tap2_ready` to lane 2's output
+  clock gates), and at FF in both modes by 10.8 ps of hold (`quad_data[325]`
+  to the cmap's skid). It counts each port from the mean clock arrival over
+  every register of the flat design, 23 ps later at SS than the top's own
+  run does, and the cmap's skid registers are clocked 41 ps after that mean
+  at FF. The cause is the skew between the cmap and the rest of the chip
+  at the two corners; run 009 has the detail.
+- The plan allows the top 30 ps of port buffer on inputs. The routed top
+  takes 80 to 105 ps from a quad or tap port to the partition's pin (the
+  port's own load, a buffer and the port-open gate), which the
+  partitions' slack covers in sign-off but not in flat timing.
+- Surviving mutants, each looked at by hand: in the cmap, a forced fill
+  write that lets a quad in one cycle early and an admission held one
+  cycle late (both change only when `quad_ready` rises, which no rule of
+  the interface fixes), a bank's last-line shortcut turned off and an
+  admission term that never decides (both argued equivalent, not proved);
+  in the lane, an output clock gate that also opens with no data (only
+  `tap_data` while `tap_valid` is 0 changes); at the top, bit 9 of a
+  32-bit event counter's upper half, which no bench run counts up to.
+- The DRC deck runs on a sample of windows at every level (36 of 45, 36
+  of 160 and 88 of 437), so a fault outside them is not seen. One cmap
+  fault was found this way only after a layout change (run 008).
+- The lane is smaller than its estimate. Its reweight products are 4 x
   5-bit multiplies, so the whole design is about 62,000 cells, not 112,000.
 - Figures that rest on the SRAMs' typical-only views, and the sensor's
-  views, are estimates.
+  hand-written views, are estimates.
 
 ## Documents
 
