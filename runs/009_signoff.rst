@@ -96,7 +96,13 @@ buffers on the quad inputs were tried once, through the cmap's hold
 margin, and cost the top's own run 26.6 ps of setup. The misses are listed
 in ``signoff/pending`` and left open.
 
-Not checked: the DRC deck ran on a sample of windows at every level (36 of
-45 in the lane, 36 of 160 in the cmap, 88 of 437 at the top). The SRAM and
+A clean checkout of commit ``40f1471`` rebuilt the three final DEFs, the
+lane's abstract, the cmap's fast view and the top's netlist byte for byte
+equal to the ones signed off here.
+
+Not checked in full: the DRC deck ran on a sample of windows at every level
+(36 of 45 in the lane, 36 of 160 in the cmap, 88 of 437 at the top). A
+second draw (``--only drc --seed 2``) was clean at every level too, and
+windows outside both draws have not been run. The SRAM and
 sensor figures rest on their typical-only and hand-written views and are
 estimates.
