@@ -1,7 +1,7 @@
 # Kariba-TEX decoder and cache partition (ktex_cmap): the specification's limits.
 kind = "block"
 kit = "asap7"
-cells = 40000                  # ceiling: twice the decoder and cache partition's estimate of 20,000 cells
+cells = 54000                  # ceiling: twice the decoder and cache partition's estimate of 27,000 cells, from trial synthesis
 
 [limits]
 ir_drop_pct = 0.5              # the partition's share of the 2.5% per-rail static drop; the top keeps 2.0

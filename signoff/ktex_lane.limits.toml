@@ -1,7 +1,7 @@
 # Kariba-TEX lane partition (ktex_lane, placed four times): the specification's limits.
 kind = "block"
 kit = "asap7"
-cells = 40000                  # ceiling: twice the lane's estimate of 20,000 cells
+cells = 16000                  # ceiling: twice the lane's estimate of 8,000 cells, from trial synthesis at four reweight units
 
 [limits]
 ir_drop_pct = 0.5              # the lane's share of the 2.5% per-rail static drop; the top keeps 2.0

@@ -1,7 +1,7 @@
 # Kariba-TEX top level (ktex_top): the specification's limits.
 kind = "block"
 kit = "asap7"
-cells = 24000                  # ceiling: twice the top level's own estimate of 12,000 cells
+cells = 8000                   # ceiling: twice the top level's own estimate of 4,000 cells, from trial synthesis
 
 [limits]
 ir_drop_pct = 2.0              # the top's share of the 2.5% per-rail drop (partitions keep 0.5); also the 2% limit of the sensor net
@@ -81,3 +81,8 @@ min = 4.5
 [[goal]]
 figure = "bench_max_hit_latency"
 max = 15
+
+# The outline fixed at RTL freeze: 220.644 x 182.250 um (1.21:1), from 56% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 40213

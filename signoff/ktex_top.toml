@@ -109,8 +109,3 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
-
-# The outline fixed at RTL freeze (plan, Floorplan)
-[[goal]]
-figure = "die_area_um2"
-max = 40213
