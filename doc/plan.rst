@@ -18,14 +18,23 @@ Levels
 ============================== =========== ====== ================ ==========================================
 Level                          Module      Copies Cells (estimate) Holds
 ============================== =========== ====== ================ ==========================================
-top                            ktex_top    1      12,000 own       AHB-Lite registers, crossings, counters,
+top                            ktex_top    1      3,700 own        AHB-Lite registers, crossings, counters,
                                                                    sensor interface, resets, fill buffers;
                                                                    the sensor ``u_sensor``
-decoder and cache partition    ktex_cmap   1      20,000           decode, four banks (4 x fakeram_256x64,
+decoder and cache partition    ktex_cmap   1      27,000           decode, four banks (4 x fakeram_256x64,
                                                                    4 x fakeram7_256x32), 16 MSHRs, fill path
-lane partition                 ktex_lane   4      20,000 each      expander, clamp, reweight units, replay
+lane partition                 ktex_lane   4      7,800 each       expander, clamp, reweight units, replay
                                                                    queue (2 x fakeregfile_128x64)
 ============================== =========== ====== ================ ==========================================
+
+The estimates are the trial-synthesis counts at ``REWEIGHT_UNITS`` = 4,
+about 62,000 cells over all levels. The first plan gave 12,000, 20,000 and
+20,000 cells (about 112,000 in all). The lane came out far smaller than
+planned because its reweight products are small. Each of the four units
+multiplies a 4-bit probe weight by the 5-bit trilinear factor taken from the
+4-bit level fraction, and the anisotropic weights are powers of two, so they
+are applied as shifts rather than multiplies.
+Nothing was added to reach the planned size.
 
 The measured counts of each synthesis are in the run records.
 

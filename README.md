@@ -36,7 +36,7 @@ source. The run records are in `runs/`.
 | Throughput | 4.5 Gpixels/s | 4.50 (4,000 pixels per 1,000 cycles) | workload run, all levels |
 | Quad to tap on a hit | at most 15 cycles | 10 on the workload; 15 at most over all runs | bench assertion in every run |
 | Outline | near 1.2:1, fixed at RTL freeze | 220.644 x 182.250 um, 1.21:1, 40,212 um2 | plan, Floorplan; top's goals |
-| Cells | about 112,000 | 61,887 by sign-off's count over all levels (synthesized: lane 7,826 x 4, cmap 26,976, top 3,673); 82,375 placed with repair buffers and clock trees | run 009; see run 001 |
+| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 61,887 by sign-off's count over all levels (synthesized: lane 7,826 x 4, cmap 26,976, top 3,673); 82,375 placed with repair buffers and clock trees | run 009; see run 001 |
 | Partition utilization | 56% | placed lane 56.9%, cmap 57.2%; routed 61.9% and 62.8% | own floorplan and utilization checks |
 | Channels, sensor halo, pin sides, orientation | at most 10 um, halo free | 0 faults at every level, the top as routed | own floorplan check |
 | SLVT share | at most 35% | lane 3.6%, cmap 7.8%, top 2.0% | own SLVT check |
