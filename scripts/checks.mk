@@ -49,10 +49,18 @@ FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_RUNS))
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 
+flat_extraction = $(if $(filter slow,$(1)),SS,FF)
+flat_spef = --top $(BUILD)/signoff/ktex_top/parasitics/$(1).spef \
+  --partition u_cmap=$(BUILD)/signoff/ktex_cmap/parasitics/$(1).spef \
+  $(foreach lane,0 1 2 3,--partition u_lane$(lane)=$(BUILD)/signoff/ktex_lane/parasitics/$(1).spef)
+
 $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	rm -rf $(CHECKS)/flat_timing/$*
 	mkdir -p $(CHECKS)/flat_timing/$*
-	KTEX_LEVEL=ktex_top KTEX_MODE=$(word 1,$(subst -, ,$*)) KTEX_CORNER=$(word 2,$(subst -, ,$*)) \
+	python3 scripts/stitch_spef.py $(call flat_spef,$(call flat_extraction,$(word 2,$(subst -, ,$*)))) \
+	  --out $(CHECKS)/flat_timing/$*/flat.spef
+	KTEX_SPEF=$(CHECKS)/flat_timing/$*/flat.spef KTEX_LEVEL=ktex_top KTEX_MODE=$(word 1,$(subst -, ,$*)) KTEX_CORNER=$(word 2,$(subst -, ,$*)) \
 	  KTEX_BUILD=$(BUILD) KTEX_OUT=$(CHECKS)/flat_timing/$* FLOW_HOME=$(FLOW_HOME) \
 	  $(STA) -no_splash -threads $(STA_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$*/timing.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|  |Found|group|flat timing|\w+ +-?[0-9.]+ )' $(CHECKS)/flat_timing/$*/timing.log; exit $$status
+	  status=$$?; grep -E '^(FAIL|Found|flat timing)' $(CHECKS)/flat_timing/$*/timing.log; \
+	  cat $(CHECKS)/flat_timing/$*/clock_arrival.txt $(CHECKS)/flat_timing/$*/slack.txt 2>/dev/null; exit $$status
