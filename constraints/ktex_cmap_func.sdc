@@ -17,11 +17,17 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
 # Quad link. The top allows 355 ps outside the die and puts only its port
-# buffers between the die edge and the cmap's south edge: about 30 ps for an
-# input buffer into the short wire to the cmap, and 50 ps for an output
-# buffer into the 10 fF at the die port, both at the slow corner.
-set_input_delay {*}$core -max [expr {355 + 30}] [get_ports {quad_valid quad_data[*]}]
-set_input_delay {*}$core -min 0 [get_ports {quad_valid quad_data[*]}]
+# buffers between the die edge and the cmap's south edge. At the slow corner
+# an input takes about 70 ps to the cmap's pin: the outside driver into the
+# die port's 10 fF (38 ps) and the top's port buffer with that slow edge
+# (35 ps), less the few ps of the driving cell that this SDC sets at the
+# pin. An output takes about 50 ps in its port buffer into the 10 fF. At the
+# fast corner the same input path takes at least 25 ps, of which 10 ps are
+# counted here as the least input delay. The other 15 ps cover the flat
+# design's longer tree, whose on-chip variation and later mean move the
+# cmap's registers against the reference.
+set_input_delay {*}$core -max [expr {355 + 70}] [get_ports {quad_valid quad_data[*]}]
+set_input_delay {*}$core -min 10 [get_ports {quad_valid quad_data[*]}]
 set_output_delay {*}$core -max [expr {355 + 50}] [get_ports quad_ready]
 set_output_delay {*}$core -min 0 [get_ports quad_ready]
 

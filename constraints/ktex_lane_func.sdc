@@ -31,11 +31,13 @@ set_output_delay {*}$core -min 0 [get_ports pix_ready]
 set_output_delay {*}$core -max [expr {0.60 * $period}] [get_ports rel_*]
 set_output_delay {*}$core -min 0 [get_ports rel_*]
 
-# Tap port. The top allows 490 ps outside the die and adds its port buffer
-# between the lane's north edge and the die edge: about 50 ps for an output
-# buffer into the 10 fF at the die port, and 30 ps for an input buffer into
-# the short wire to the lane, both at the slow corner.
-set_input_delay {*}$core -max [expr {490 + 30}] [get_ports tap_ready]
+# Tap port. The top allows 490 ps outside the die. At the slow corner an
+# output takes about 50 ps in the top's port buffer into the 10 fF at the
+# die port. tap_ready takes about 90 ps to the lane's pin: the outside
+# driver into the die port's 10 fF (38 ps), the top's port buffer with that
+# slow edge (33 ps) and the port-open gate (22 ps), less the few ps of the
+# driving cell that this SDC sets at the pin.
+set_input_delay {*}$core -max [expr {490 + 90}] [get_ports tap_ready]
 set_input_delay {*}$core -min 0 [get_ports tap_ready]
 set_output_delay {*}$core -max [expr {490 + 50}] [get_ports {tap_valid tap_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {tap_valid tap_data[*]}]

@@ -245,13 +245,27 @@ to the cmap's output, 20% to the channel and 35% to the lane's input
 register at its pins; ``pix_ready`` leaves two lane registers through one
 gate and drives the cmap's 88-bit output load, so it gives the lane 33%,
 the channel 17% and the cmap 50%; the release signals are registered at
-both ends and split 40/20/40. The top adds a port buffer of about 30 ps on
-inputs and 50 ps on outputs. On the routed top a quad or tap input takes 80
-to 105 ps at SS from the port to the partition's pin (the port's 10 fF
-load, its buffer and the port-open gate), so the partitions' own slack
-carries the difference (run 009). The fill ports are register to register
+both ends and split 40/20/40. The fill ports are register to register
 through the top's two-entry buffers, so the cycle between them and the cmap
 is split in half.
+
+Between a die port and a partition pin the top has only its port buffer,
+but the specification's environment drives every input port through a
+BUFx2 into 10 fF. At SS that driver takes 38 ps, and the port buffer then
+takes 33 to 35 ps because of the slow edge it receives, so a quad input
+reaches the cmap's pin about 72 ps after the port budget and ``tap_ready``
+reaches a lane's pin about 93 ps after it, with 22 ps in the port-open AND
+gate. The partitions' SDCs set a BUFx2 driving cell at their own pins, which
+adds only its load-dependent few ps, so the top's share is 70 ps on quad
+inputs and 90 ps on ``tap_ready``. An output takes about 50 ps in its port
+buffer into the 10 fF. The first budgets allowed 30 ps on inputs, and flat
+timing of run 009 missed by 11.5 ps on the quad inputs and 10.7 ps on
+``tap2_ready`` once the partitions' boundary wires were counted.
+
+For hold, the quad inputs' least input delay at the cmap is 10 ps. At FF the
+outside driver and the port buffer take at least 25 ps, and 15 ps of that
+are kept for the flat design's longer clock tree, whose on-chip variation
+and later mean move the cmap's capture registers against the reference.
 
 .. csv-table::
    :header: Partition port, Input (ps), Output (ps), Derivation
@@ -259,8 +273,8 @@ is split in half.
    "lane ``pix_valid``, ``pix_data``", 577, , cmap 45% + channel 20%
    lane ``pix_ready``, , 595, channel 17% + cmap 50%
    lane ``rel_*``, , 533, channel 20% + cmap 40%
-   lane ``tap_*``, 520, 540, 490 + top buffer
-   cmap ``quad_*``, 385, 405, 355 + top buffer
+   lane ``tap_*``, 580, 540, "490 + outside driver, port buffer, port-open gate (in); 490 + port buffer (out)"
+   cmap ``quad_*``, "425 (least 10)", 405, "355 + outside driver and port buffer (in); 355 + port buffer (out)"
    "cmap ``laneN_pix_valid``, ``laneN_pix_data``", , 488, channel 20% + lane 35%
    cmap ``laneN_pix_ready``, 444, , lane 33% + channel 17%
    cmap ``laneN_rel_*``, 533, , lane 40% + channel 20%

@@ -82,7 +82,7 @@ output_ns = [0.0, 5.0]
 [[timing.port]]
 name = "quad_*"
 modes = ["func"]
-input_ns = [0.0, 0.385]
+input_ns = [0.010, 0.425]
 output_ns = [0.0, 0.405]
 
 [[timing.port]]

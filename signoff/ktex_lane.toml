@@ -71,7 +71,7 @@ output_ns = [0.0, 0.5328]
 [[timing.port]]
 name = "tap_*"
 modes = ["func"]
-input_ns = [0.0, 0.520]
+input_ns = [0.0, 0.580]
 output_ns = [0.0, 0.540]
 
 [[timing.port]]
