@@ -1,18 +1,40 @@
 # Top after the tree: partition clock delay, then the repair of every level
 #
-# The tree balances the top's registers to the cmap's insertion delay, which
-# is about 100 ps longer than a lane's. The lanes' own registers then clock
-# about 45 ps before the top's mean, and the cmap's 10 to 15 ps before it.
-# Port budgets count from that mean, so after the first tree the tap inputs
-# missed by 17 ps and the quad inputs by 15 ps while their outputs had 50 and
-# 90 ps to spare. Two clock buffers in front of each partition's clock pin
-# (about 35 ps) share that out.
+# Port budgets count from the mean clock arrival over every register of the
+# flat design, and nearly all registers sit inside the partitions. Each
+# partition gets one clock buffer in front of its clock pin (about 17 ps at
+# SS), which puts the top's own registers within about 10 ps of that flat
+# mean, so that the top's sign-off and flat timing count from nearly the same
+# edge. Two buffers, as before, left the top's registers 21 ps early.
+#
+# The tree reaches the four lanes' pins up to 16 ps apart, and a lane that is
+# clocked early misses on tap_ready, whose path ends at its output clock
+# gates. Each lane gets one more buffer for every stage delay that its pin
+# is ahead of the latest lane's.
 
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set stages 2
+set stage_delay 17.0
+
+# lane clock pins as the tree reaches them, at the slow corner
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set lane_arrival {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ktex_lane"} continue
+  set pin [get_pins [$inst getName]/clk_core]
+  dict set lane_arrival [$inst getName] [get_property $pin arrival_max_rise]
+}
+set latest [tcl::mathfunc::max {*}[dict values $lane_arrival]]
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni {ktex_lane ktex_cmap}} continue
+  set stages 1
+  if {[dict exists $lane_arrival [$inst getName]]} {
+    set ahead [expr {$latest - [dict get $lane_arrival [$inst getName]]}]
+    incr stages [expr {round($ahead / $stage_delay)}]
+  }
+  puts [format "Partition clock delay: %s %d stages" [$inst getName] $stages]
   set pin [$inst findITerm clk_core]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
