@@ -15,11 +15,6 @@ sdc = ["constraints/ktex_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/ktex_top_shift.sdc"]
 
-# The sensor's Liberty states no power: it draws 1.5 mA from its own 0.7 V
-# supply, VDD_SNS.
-[power]
-macro_mw.tdsensor = 1.05
-
 # hardened partitions, from their own runs
 [[macro]]
 name = "ktex_lane"
