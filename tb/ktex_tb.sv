@@ -869,7 +869,6 @@ module ktex_tb;
 
     check_counters();
     $display("FIGURE pixels_per_kcycle %0.1f", real'(window_quads * 4) * 1000.0 / real'(window_end - window_start));
-    $display("FIGURE hit_latency %0d", board.max_hit_latency);
     $display("workload: %0d quads in a window of %0d cycles, %0d all-hit quads checked against the bound",
              window_quads, window_end - window_start, board.bounded_quads);
   endtask
@@ -2077,6 +2076,10 @@ module ktex_tb;
     $display("ktex_tb: %0d beats checked, %0d lookups required to hit, %0d required to miss, %0d fill requests",
              board.beats_checked, board.hits_required, board.misses_required, requests_seen.size());
     $display("FIGURE cycles %0d", core_cycle);
+
+    // worst hit latency of every run that timed an all-hit quad
+    if (board.bounded_quads > 0)
+      $display("FIGURE hit_latency %0d", board.max_hit_latency);
     if (failures == 0)
       $display("BENCH PASS");
     else begin
