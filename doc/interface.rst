@@ -102,6 +102,10 @@ Bits      Field  Meaning
 issue in order over one or more cycles, and one pixel's taps never share a
 cycle with another pixel's.
 
+While ``tapN_valid`` is 0, ``tapN_data`` keeps the value it had at the
+previous edge, which is the last beat the port offered. After a core reset
+it keeps whatever value it has when the ports open, until the first beat.
+
 Tap generation
 --------------
 
@@ -179,6 +183,34 @@ quad is never followed at once. Otherwise ``quad_ready`` also falls while
 decode is behind, while fewer than four MSHRs or any lane's replay credit
 cannot be reserved, while a lane's queued expander work is too large, while
 a lane holds for replays, and while the core is not configured.
+
+MSHR reservations
+~~~~~~~~~~~~~~~~~
+
+Admission counts the MSHRs that are free and not reserved. A quad accepted
+at edge a reserves four of them from edge a+1. At edge a+2 it returns the
+reservations that it does not use, one for each pixel that repeats the line
+of a lower pixel and one for each of its lines that hits or joins a pending
+MSHR. Each remaining line takes an MSHR. If F(e) is the count after edge e,
+the next quad may be accepted after edge e only if F(e) is at least 4, or
+at least 8 when a quad is accepted at edge e itself.
+
+Other limits and freed MSHRs can delay this. Starting from an idle block
+(nothing in flight and every MSHR free) the rule is exact as long as these
+conditions hold:
+
+- no fill response has been taken and no invalidate written,
+- every tap port has been ready,
+- every quad accepted is at most 2:1 anisotropic and has its distinct lines
+  in distinct banks,
+- every lane holds fewer than 100 pixels that wait for their first issue or
+  their resolution.
+
+``quad_ready`` is then 1 after edge e exactly when the count allows a quad.
+For example, with nine MSHRs taken and the fills held, a quad of one hit and
+three new lines accepted at edge a leaves 3 after edge a+1, so
+``quad_ready`` is 0. Its hit returns a reservation at edge a+2, which makes
+the count 4, and ``quad_ready`` is 1 after that edge.
 
 Clamp-map cache
 ---------------
@@ -414,7 +446,8 @@ the core; ``hreadyout`` for the fabric) are driven to 0 from registers, and
 only after that does the domain's logic enter reset. So no port takes a
 transfer while the logic behind it is in reset, and every port output
 changes only after a clock edge. On release, the logic leaves reset first and
-the ports open after it. A transfer accepted before the ports closed is lost
+the ports open after it. The core ports open at the fourth rising edge of
+``clk_core`` after ``rst_core_n`` rises. A transfer accepted before the ports closed is lost
 with the rest of the domain's state.
 
 ================ ================================================================

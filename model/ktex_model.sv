@@ -554,6 +554,115 @@ package ktex_model;
     endfunction
   endclass
 
+  // quad_ready from the count of free unreserved MSHRs, under the conditions
+  // where nothing else holds quads back (interface specification, MSHR
+  // reservations)
+  class admission_shadow;
+    bit active;
+    int unreserved;
+    bit accepted_before;
+    int gain_before;
+    int gain_two_before;
+    bit expect_known;
+    bit expected;
+    bit ready_before;
+    bit requested[bit [LINE_ADDR_BITS-1:0]];
+    longint edges_checked;
+    longint ready_rises_checked;
+
+    function new();
+      active = 0;
+      edges_checked = 0;
+      ready_rises_checked = 0;
+    endfunction
+
+    function void start();
+      active = 1;
+      unreserved = MSHRS;
+      accepted_before = 0;
+      gain_before = 0;
+      gain_two_before = 0;
+      expect_known = 0;
+      ready_before = 1;
+      requested.delete();
+    endfunction
+
+    function void stop();
+      active = 0;
+      expect_known = 0;
+    endfunction
+
+    // MSHRs that a quad leaves unused: repeated lines, hits and joins. A
+    // line whose state the cache shadow cannot tell ends the prediction.
+    function bit quad_gain(bit [QUAD_BITS-1:0] data, cache_shadow cache, longint now, output int gain);
+      bit [LINE_ADDR_BITS-1:0] lines[$];
+      gain = LANES;
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit [LINE_ADDR_BITS-1:0] line;
+        bit [63:0] values[$];
+        bit seen;
+        if (data[lane * PIXEL_BITS + PX_ANISO_LSB + 1 +: 2] != 2'b00)
+          return 0;
+        line = line_of(data[lane * PIXEL_BITS + PX_REGION_LSB +: 32]);
+        seen = 0;
+        foreach (lines[i])
+          if (lines[i] == line)
+            seen = 1;
+        if (seen)
+          continue;
+        foreach (lines[i])
+          if (bank_of(lines[i]) == bank_of(line))
+            return 0;
+        lines.push_back(line);
+        cache.hit_values(line, now, now, values);
+        if (values.size() == 0 && !requested.exists(line)) begin
+          requested[line] = 1;
+          gain--;
+        end else if (values.size() != 0 && !cache.must_hit(line, now, now))
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // One clk_core edge: ready is what the last edge set, accepted whether
+    // this edge takes a quad.
+    function void edge_seen(bit ready, bit accepted, bit [QUAD_BITS-1:0] data, bit disturbed, cache_shadow cache,
+                            longint now);
+      int count;
+      int gain;
+      if (!active)
+        return;
+      if (expect_known) begin
+        edges_checked++;
+        if (ready && !expected)
+          fail($sformatf("quad_ready 1 at cycle %0d with %0d MSHRs free and unreserved, before they allow a quad",
+                         now, unreserved));
+        else if (!ready && expected)
+          fail($sformatf("quad_ready 0 at cycle %0d with %0d MSHRs free and unreserved, which allow a quad", now,
+                         unreserved));
+        else if (ready && !ready_before)
+          ready_rises_checked++;
+      end
+      ready_before = ready;
+      if (disturbed) begin
+        stop();
+        return;
+      end
+      gain = 0;
+      if (accepted && !quad_gain(data, cache, now, gain)) begin
+        stop();
+        return;
+      end
+      count = unreserved - (accepted_before ? LANES : 0) + gain_two_before;
+      expected = count >= (accepted ? 2 * LANES : LANES);
+      expect_known = 1;
+      unreserved = count;
+      accepted_before = accepted;
+      gain_two_before = gain_before;
+      gain_before = gain;
+    endfunction
+  endclass
+
   // The scoreboard keeps, per lane, the pixels waiting for their first issue
   // and for their resolution, and the issues in progress.
   class quad_record;
@@ -592,6 +701,7 @@ package ktex_model;
 
   class scoreboard;
     cache_shadow cache;
+    admission_shadow admission;
     config_t cfg;
     pixel_record waiting_first[LANES][$];
     pixel_record unresolved[LANES][$];
@@ -617,8 +727,13 @@ package ktex_model;
     // resolution times of the last replays and confirms, for directed checks
     longint resolved_at[LANES][$];
 
+    // tap port contents at the last edge, known once the port is open
+    beat_t port_data[LANES];
+    bit port_known[LANES];
+
     function new();
       cache = new();
+      admission = new();
       cfg = ctrl_config(32'h41);
       ready_since = 0;
       last_beat = 0;
@@ -641,6 +756,8 @@ package ktex_model;
         resolved_at[lane] = {};
       end
       cache.clear(now);
+      admission.stop();
+      port_known = '{0, 0, 0, 0};
       quads = 0;
       replays = 0;
       confirms = 0;
@@ -654,6 +771,14 @@ package ktex_model;
             active[lane][1] != null)
           return 0;
       return 1;
+    endfunction
+
+    // A lane near the end of its replay credits can hold quads back too.
+    function bit crowded();
+      for (int lane = 0; lane < LANES; lane++)
+        if (waiting_first[lane].size() + unresolved[lane].size() >= 100)
+          return 1;
+      return 0;
     endfunction
 
     function int outstanding();
@@ -908,6 +1033,16 @@ package ktex_model;
       beats_checked++;
       if (issue.beat >= issue.options[0].beats.size())
         finish_issue(lane, kind_class, now);
+    endfunction
+
+    // An idle tap port holds the last data it had, whether or not that was
+    // ever offered.
+    function void tap_port(int lane, bit valid, beat_t data, longint now);
+      if (port_known[lane] && !valid && data != port_data[lane])
+        fail($sformatf("lane %0d tap data changed at cycle %0d with tap_valid 0: %s, before %s", lane, now,
+                       beat_text(data), beat_text(port_data[lane])));
+      port_data[lane] = data;
+      port_known[lane] = 1;
     endfunction
 
     function string state_text();

@@ -29,6 +29,9 @@ module ktex_tb;
 
   localparam real RESET_MIN_NS = 40.0;
 
+  // The core ports open at this clk_core edge after rst_core_n rises.
+  localparam int PORT_OPEN_EDGE = 4;
+
   // Time the bench allows a register write to reach the core or the sensor
   localparam int SETTLE_FAB_CYCLES = 100;
 
@@ -254,6 +257,7 @@ module ktex_tb;
 
   longint core_cycle = 0;
   int core_reset_edges = 0;
+  int core_run_edges = 0;
   bit core_judged = 1'b0;
   bit shifting = 1'b0;
   longint fill_req_ready_since = 0;
@@ -297,6 +301,9 @@ module ktex_tb;
 
     if (shifting) begin
       core_reset_edges = 0;
+      core_run_edges = 0;
+      board.port_known = '{0, 0, 0, 0};
+      board.admission.stop();
       tap_waiting = '0;
       request_waiting = 1'b0;
     end else if (!rst_core_n) begin
@@ -312,12 +319,21 @@ module ktex_tb;
                          core_reset_edges + 1, quad_ready, tap_valid, fill_req_valid, fill_rsp_ready));
       end
       core_reset_edges++;
+      core_run_edges = 0;
+      board.port_known = '{0, 0, 0, 0};
       tap_waiting = '0;
       request_waiting = 1'b0;
       response_offered_for = 0;
     end else begin
       core_reset_edges = 0;
+      core_run_edges++;
       if (core_judged) begin
+        // Outputs seen here were set at the last edge, so the port's first
+        // open state shows one edge after the one that opens it.
+        if (core_run_edges > PORT_OPEN_EDGE)
+          for (int lane = 0; lane < LANES; lane++)
+            board.tap_port(lane, tap_valid[lane] === 1'b1, tap_data[lane], now);
+
         // an offer stays up, unchanged, until it is taken
         for (int lane = 0; lane < LANES; lane++) begin
           if (tap_waiting[lane] && (tap_valid[lane] !== 1'b1 || tap_data[lane] !== tap_offered[lane]))
@@ -334,6 +350,8 @@ module ktex_tb;
           board.ready_since = now + 1;
         if (now >= ready_watch_start && now < ready_watch_end && quad_ready !== 1'b1)
           ready_lows++;
+        board.admission.edge_seen(quad_ready === 1'b1, quad_taken, quad_data,
+                                  response_taken || tap_ready != '1 || board.crowded(), board.cache, now);
         if (quad_taken) begin
           board.accept_quad(quad_data, now);
           last_accept = now;
@@ -538,6 +556,7 @@ module ktex_tb;
   task automatic invalidate();
     ahb_write(ADDR_INVALIDATE, 32'd1);
     board.cache.invalidate_written(core_cycle);
+    board.admission.stop();
   endtask
 
   task automatic wait_invalidated();
@@ -615,6 +634,7 @@ module ktex_tb;
         quiet_for = 0;
       if (quiet_for >= 64) begin
         board.cache.quiet(core_cycle);
+        board.admission.start();
         return;
       end
     end
@@ -1059,7 +1079,39 @@ module ktex_tb;
       wait_sent();
       wait_quiet();
     end
+
+    for (int round = 0; round < 2 * BANKS; round++)
+      reservation_return(round % BANKS);
     check_counters();
+  endtask
+
+  // Nine MSHRs taken with the fills held, then a quad with one hit and three
+  // new lines. Its hit returns the reservation that lets the next quad in,
+  // and quad_ready must rise in the cycle that the MSHR count gives.
+  task automatic reservation_return(int hit_lane);
+    bit [LINE_ADDR_BITS-1:0] hit_lines[LANES];
+    bit [LINE_ADDR_BITS-1:0] lines[LANES];
+
+    for (int lane = 0; lane < LANES; lane++)
+      hit_lines[lane] = fresh_line_at(2'(lane), 8'(8'h70 + lane));
+    warm('{hit_lines[0], hit_lines[1], hit_lines[2], hit_lines[3]});
+
+    fill_credit = 0;
+    repeat (2) send_new_lines();
+    for (int lane = 0; lane < LANES; lane++)
+      lines[lane] = lane == 0 ? fresh_line_at(2'd0, 8'(8'h80 + random_range(0, 127))) : hit_lines[lane];
+    send_lines(lines);
+    wait_sent();
+    core_cycles(20);
+
+    for (int lane = 0; lane < LANES; lane++)
+      lines[lane] = lane == hit_lane ? hit_lines[lane] : fresh_line_at(2'(lane), 8'(8'h80 + random_range(0, 127)));
+    send_lines(lines);
+    send_lines(hit_lines);
+    wait_sent();
+    core_cycles(20);
+    fill_credit = -1;
+    wait_quiet();
   endtask
 
   // one quad of four new lines in four banks
@@ -2075,6 +2127,8 @@ module ktex_tb;
              board.max_hit_latency);
     $display("ktex_tb: %0d beats checked, %0d lookups required to hit, %0d required to miss, %0d fill requests",
              board.beats_checked, board.hits_required, board.misses_required, requests_seen.size());
+    $display("ktex_tb: quad_ready predicted from the MSHR count in %0d cycles, with %0d rises",
+             board.admission.edges_checked, board.admission.ready_rises_checked);
     $display("FIGURE cycles %0d", core_cycle);
 
     // worst hit latency of every run that timed an all-hit quad
