@@ -4,6 +4,7 @@
 .DELETE_ON_ERROR:
 
 include tools/flow.mk
+include tools/mutants.mk
 -include model/murphi/model.mk
 -include flow/ktex_top/top.mk
 include scripts/checks.mk
