@@ -94,3 +94,20 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
+
+# own checks, each seen to fail on a damaged copy
+[[fault]]
+name = "scan_enable_low"
+build = "python3 tests/cases/faults/scan_enable_low.py"
+command = "make scan-shift-ktex_lane scan_netlists_ktex_lane=build/faults/ktex_lane_final.v"
+says = "ktex_lane scan shift: FAIL"
+needs = ["build/ktex_lane/final.v"]
+release = true
+
+[[fault]]
+name = "outline_grown"
+build = "python3 tests/cases/faults/outline_grown.py"
+command = "make check-utilization LAYOUT_DEF_ktex_lane=build/faults/ktex_lane_final.def"
+says = "below the target of 56%"
+needs = ["build/ktex_lane/final.def", "build/ktex_cmap/final.def"]
+release = true

@@ -109,3 +109,30 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
+
+# own checks, each seen to fail on a damaged copy
+[[fault]]
+name = "fill_valid_no_reset"
+patch = "tests/cases/faults/fill_valid_no_reset.patch"
+command = "make four-state"
+says = "four-state reset: FAIL"
+
+# Flat timing passes only in shift mode at SS, the rest being open in
+# signoff/pending, so the fault is judged there.
+[[fault]]
+name = "shift_period_cut"
+patch = "tests/cases/faults/shift_period_cut.patch"
+command = "make flat-timing-shift-slow"
+says = "flat timing of ktex_top (shift, slow): FAIL"
+needs = ["build/ktex_top/final.v", "build/ktex_lane/final.v", "build/ktex_cmap/final.v",
+  "build/signoff/ktex_top/parasitics/SS.spef", "build/signoff/ktex_lane/parasitics/SS.spef",
+  "build/signoff/ktex_cmap/parasitics/SS.spef"]
+release = true
+
+[[fault]]
+name = "cell_in_sensor_halo"
+build = "python3 tests/cases/faults/cell_in_sensor_halo.py"
+command = "make check-floorplan-ktex_top LAYOUT_DEF_ktex_top=build/faults/ktex_top_final.def"
+says = "lies in the halo of u_sensor"
+needs = ["build/ktex_top/final.def", "build/ktex_lane/final.def", "build/ktex_cmap/final.def"]
+release = true
