@@ -127,7 +127,7 @@ output_ns = [0.0, 0.444]
 [[fault]]
 name = "slvt_swap"
 build = "python3 tests/cases/faults/slvt_swap.py"
-command = "make check-slvt LAYOUT_DEF_ktex_cmap=build/faults/ktex_cmap_final.def"
+command = "make check-slvt"
 says = "of the cells, above 35%"
 needs = ["build/ktex_lane/final.def", "build/ktex_cmap/final.def", "build/ktex_top/final.def"]
 release = true
@@ -135,7 +135,7 @@ release = true
 [[fault]]
 name = "sram_power_raised"
 build = "python3 tests/cases/faults/sram_power_raised.py"
-command = "make check-sram-power POWER_REPORT_ktex_cmap=build/faults/ktex_cmap_instances.tsv"
+command = "make check-sram-power"
 says = "FAULT: g_bank[0].u_bank.u_data.u_macro (fakeram_256x64)"
 needs = ["build/signoff/ktex_lane/power/instances.tsv", "build/signoff/ktex_cmap/power/instances.tsv"]
 release = true

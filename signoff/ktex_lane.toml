@@ -99,7 +99,7 @@ output_ns = [0.0, 0.444]
 [[fault]]
 name = "scan_enable_low"
 build = "python3 tests/cases/faults/scan_enable_low.py"
-command = "make scan-shift-ktex_lane scan_netlists_ktex_lane=build/faults/ktex_lane_final.v"
+command = "make scan-shift-ktex_lane"
 says = "ktex_lane scan shift: FAIL"
 needs = ["build/ktex_lane/final.v"]
 release = true
@@ -107,7 +107,7 @@ release = true
 [[fault]]
 name = "outline_grown"
 build = "python3 tests/cases/faults/outline_grown.py"
-command = "make check-utilization LAYOUT_DEF_ktex_lane=build/faults/ktex_lane_final.def"
+command = "make check-utilization"
 says = "below the target of 56%"
 needs = ["build/ktex_lane/final.def", "build/ktex_cmap/final.def"]
 release = true

@@ -132,7 +132,7 @@ release = true
 [[fault]]
 name = "cell_in_sensor_halo"
 build = "python3 tests/cases/faults/cell_in_sensor_halo.py"
-command = "make check-floorplan-ktex_top LAYOUT_DEF_ktex_top=build/faults/ktex_top_final.def"
+command = "make check-floorplan-ktex_top"
 says = "lies in the halo of u_sensor"
 needs = ["build/ktex_top/final.def", "build/ktex_lane/final.def", "build/ktex_cmap/final.def"]
 release = true
