@@ -123,7 +123,7 @@ modes = ["func"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
 
-# own checks, each seen to fail on a damaged copy
+# deliberate faults of the own checks
 [[fault]]
 name = "slvt_swap"
 build = "python3 tests/cases/faults/slvt_swap.py"

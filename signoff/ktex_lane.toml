@@ -95,7 +95,7 @@ modes = ["func"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
 
-# own checks, each seen to fail on a damaged copy
+# deliberate faults of the own checks
 [[fault]]
 name = "scan_enable_low"
 build = "python3 tests/cases/faults/scan_enable_low.py"

@@ -110,7 +110,7 @@ modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
 
-# own checks, each seen to fail on a damaged copy
+# deliberate faults of the own checks
 [[fault]]
 name = "fill_valid_no_reset"
 patch = "tests/cases/faults/fill_valid_no_reset.patch"
