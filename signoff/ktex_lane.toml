@@ -94,3 +94,20 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
+
+# deliberate faults of the own checks
+[[fault]]
+name = "scan_enable_low"
+build = "python3 tests/cases/faults/scan_enable_low.py"
+command = "make scan-shift-ktex_lane"
+says = "ktex_lane scan shift: FAIL"
+needs = ["build/ktex_lane/final.v"]
+release = true
+
+[[fault]]
+name = "outline_grown"
+build = "python3 tests/cases/faults/outline_grown.py"
+command = "make check-utilization"
+says = "below the target of 56%"
+needs = ["build/ktex_lane/final.def", "build/ktex_cmap/final.def"]
+release = true
