@@ -123,6 +123,24 @@ $(BUILD)/ktex_top/final.def: $(BUILD)/ktex_top/stamps/final
 .PHONY: final-ktex_top
 final-ktex_top: $(BUILD)/ktex_top/final.def
 
+# Abstracts of the routed top: LEF and one Liberty view for each corner, each
+# in a session of its own and with the partitions' views of that corner
+TOP_CORNER_LIBS := $(foreach corner,ss tt ff,$(BUILD)/ktex_lane/views/ktex_lane_$(corner).lib \
+  $(BUILD)/ktex_cmap/views/ktex_cmap_$(corner).lib macros/tdsensor/tdsensor_$(corner).lib)
+
+$(BUILD)/ktex_top/stamps/views: $(BUILD)/ktex_top/final.def FORCE
+	$(call content_stamp,$@,$(BUILD)/ktex_top/stamps/final flow/ktex_top/views.tcl $(TOP_CORNER_LIBS),)
+
+$(BUILD)/ktex_top/views/ktex_top.lef: $(BUILD)/ktex_top/stamps/views
+	mkdir -p $(BUILD)/ktex_top/views
+	for corner in slow typical fast; do \
+	  $(top_orfs) run RUN_SCRIPT=flow/ktex_top/views.tcl RUN_LOG_NAME_STEM=6_8_views_$$corner \
+	    KTEX_VIEWS=$(BUILD)/ktex_top/views KTEX_CORNER=$$corner || exit 1; \
+	done
+
+.PHONY: views-ktex_top
+views-ktex_top: $(BUILD)/ktex_top/views/ktex_top.lef
+
 # the project's own checks
 check_lefs_ktex_lane := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 check_lefs_ktex_cmap := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
