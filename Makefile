@@ -7,6 +7,7 @@ include tools/flow.mk
 -include model/murphi/model.mk
 -include flow/ktex_top/top.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .PHONY: help
 help:
@@ -15,6 +16,10 @@ help:
 	@echo "  cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL views-LEVEL"
 	@echo "  final-LEVEL writes final.def, final.gds, final.v and LEVEL_routed.png;"
 	@echo "  views-LEVEL the routed partition's LEF and Liberty at each corner"
+	@echo "  views-ktex_top  the same of the routed top"
+	@echo "  views         every level's views with their header, as committed under views/"
+	@echo "  update-views  copies them to views/"
+	@echo "  handoff       the hand-off of every level to chip integration, in build/handoff/"
 	@echo "  ci-flow       lane through global placement, with its checks"
 	@echo "  equiv-lane  the lane's last netlist of ci-flow against the RTL"
 	@echo "  ci            what continuous integration runs"
@@ -43,9 +48,11 @@ ci: ci-function ci-flow equiv-lane ci-early check-floorplan-ktex_lane check-floo
 # Every level from a clean checkout to GDS, sign-off of each level
 # (partitions first, since the top's levels check reads their runs), then
 # the project's own checks. It runs outside CI; its failures are the next
-# work, so every step runs and the target fails at the end if any did.
+# work, so every step runs and the target fails at the end if any did. The
+# views of every level are built first, since each level's rebuilt check
+# compares the committed ones with them.
 .PHONY: signoff
-signoff: final-ktex_lane final-ktex_cmap views-ktex_lane views-ktex_cmap final-ktex_top
+signoff: final-ktex_lane final-ktex_cmap views-ktex_lane views-ktex_cmap final-ktex_top views-ktex_top views
 	status=0; \
 	for level in $(LEVELS_ALL); do signoff run signoff/$$level.toml || status=1; done; \
 	$(MAKE) -k scan-shift four-state flat-timing || status=1; \
