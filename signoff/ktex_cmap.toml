@@ -122,3 +122,12 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.444]
 output_ns = [0.0, 0.444]
+
+# committed views of this level, compared with the ones built from its layout
+[[rebuilt]]
+committed = "views/ktex_cmap.lef"
+built = "build/views/ktex_cmap.lef"
+
+[[rebuilt]]
+committed = "views/ktex_cmap_*.lib"
+built = "build/views/ktex_cmap_*.lib"

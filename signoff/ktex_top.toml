@@ -109,3 +109,12 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
+
+# committed views of this level, compared with the ones built from its layout
+[[rebuilt]]
+committed = "views/ktex_top.lef"
+built = "build/views/ktex_top.lef"
+
+[[rebuilt]]
+committed = "views/ktex_top_*.lib"
+built = "build/views/ktex_top_*.lib"
