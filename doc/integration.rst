@@ -59,6 +59,42 @@ dedicated bump above the sensor; it draws 1.5 mA.
 Hand-off views
 --------------
 
-``make`` builds the GDS, LEF, Liberty (SS, TT and FF), netlist, SPEF and SDC
-of each level under ``build/``. The SRAM and sensor views are typical-only
-or written by us, so every figure that rests on them is an estimate.
+``make handoff`` collects the block in ``build/handoff/``, one folder for
+each level (``ktex_top``, ``ktex_lane``, ``ktex_cmap``) and one for the
+sensor. A manifest there lists every file with its size and the commit it
+was built from. The step stops unless each level's last whole sign-off run
+passed on the same layout.
+
+============================== =====================================================
+File                           Contents
+============================== =====================================================
+``LEVEL.gds``                  layout, with the partitions' own layouts at the top
+``LEVEL.lef``                  abstract: pins, supply pins and obstructions
+``LEVEL_ss.lib`` (tt, ff)      timing model at SS, TT and FF
+``LEVEL.v``                    routed netlist; the top's file holds the partitions too
+``LEVEL_SS.spef`` (TT, FF)     sign-off's parasitics of each corner
+``LEVEL_func.sdc`` (shift)     constraints of each mode, with the port budgets
+``tdsensor/``                  the sensor's LEF, Liberty and behavioural model
+============================== =====================================================
+
+The SRAMs and the sensor have no layout of their own here. Their cells in
+the GDS hold only their LEF pins, on the drawing, pin and label layers, as
+sign-off takes them, and must be replaced by the real layouts. The top's
+LEF blocks every layer from M1 to M9 over the whole block, the sensor and
+its halo included, and has the supply pins described above.
+
+Each Liberty view is written from the routed layout with one corner
+loaded and without the ports' driving cells. The model leaves out the
+exceptions that name a ``-to`` or ``-through`` point, which at the top are
+the max-delay and hold exceptions between the three clocks. The views are
+timed with the router's own extraction, while the SPEF files are
+sign-off's. The kit's extraction rules have a single corner, so the three
+SPEF files of a level are equal.
+
+The SDC files are flat and need no helper script. Each port budget is
+written against the register clock pin whose arrival lies nearest the mean
+(``-reference_pin``), so the files are read with propagated clocks. Times
+are in ps and capacitances in fF.
+
+The SRAM and sensor views are typical-only or written by us, so every
+figure that rests on them is an estimate.

@@ -97,6 +97,11 @@ also says which tool runs each step.
     make final-ktex_lane final-ktex_cmap views-ktex_lane views-ktex_cmap
     make scan-shift four-state flat-timing layout-checks
     make model         # the protocol models, outside CI (Debian package rumur)
+    make handoff       # every level's files for chip integration, after make signoff
+    make update-views  # the committed LEF and Liberty in views/, from the current layouts
 
 `build/` is where everything is built; make it a link to a scratch folder.
 Sign-off is `signoff run signoff/LEVEL.toml`, partitions before the top.
+`make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each
+level and the sensor's views into `build/handoff/`, with a manifest, and
+stops if a level's last sign-off run did not pass on the same layout.
