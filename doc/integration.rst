@@ -81,7 +81,10 @@ The SRAMs and the sensor have no layout of their own here. Their cells in
 the GDS hold only their LEF pins, on the drawing, pin and label layers, as
 sign-off takes them, and must be replaced by the real layouts. The top's
 LEF blocks every layer from M1 to M9 over the whole block, the sensor and
-its halo included, and has the supply pins described above.
+its halo included, and has the supply pins described above. Note that the
+ends of the grid straps on M5 to M7 reach 0.027 um beyond the block's south
+and north edges, and the rails on M1 and M2 0.009 um, so the LEF's
+obstructions do too.
 
 Each Liberty view is written from the routed layout with one corner
 loaded and without the ports' driving cells. The model leaves out the
