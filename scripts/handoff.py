@@ -171,7 +171,10 @@ def merge(args):
     empty = sorted(layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty())
     if empty:
         fail(f"cells still without layout: {', '.join(empty)}")
-    layout.write(args.out)
+    # no time stamps, so that a rebuild gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     for macro, count in sorted(drawn.items()):
         print(f"merge: {macro} as {count} LEF pin shapes")
     print(f"merge: {args.out} with {len(list(top.called_cells())) + 1} cells")
