@@ -139,3 +139,12 @@ command = "make check-sram-power"
 says = "FAULT: g_bank[0].u_bank.u_data.u_macro (fakeram_256x64)"
 needs = ["build/signoff/ktex_lane/power/instances.tsv", "build/signoff/ktex_cmap/power/instances.tsv"]
 release = true
+
+# committed views of this level, compared with the ones built from its layout
+[[rebuilt]]
+committed = "views/ktex_cmap.lef"
+built = "build/views/ktex_cmap.lef"
+
+[[rebuilt]]
+committed = "views/ktex_cmap_*.lib"
+built = "build/views/ktex_cmap_*.lib"

@@ -111,3 +111,12 @@ command = "make check-utilization"
 says = "below the target of 56%"
 needs = ["build/ktex_lane/final.def", "build/ktex_cmap/final.def"]
 release = true
+
+# committed views of this level, compared with the ones built from its layout
+[[rebuilt]]
+committed = "views/ktex_lane.lef"
+built = "build/views/ktex_lane.lef"
+
+[[rebuilt]]
+committed = "views/ktex_lane_*.lib"
+built = "build/views/ktex_lane_*.lib"

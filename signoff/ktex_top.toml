@@ -131,3 +131,12 @@ command = "make check-floorplan-ktex_top"
 says = "lies in the halo of u_sensor"
 needs = ["build/ktex_top/final.def", "build/ktex_lane/final.def", "build/ktex_cmap/final.def"]
 release = true
+
+# committed views of this level, compared with the ones built from its layout
+[[rebuilt]]
+committed = "views/ktex_top.lef"
+built = "build/views/ktex_top.lef"
+
+[[rebuilt]]
+committed = "views/ktex_top_*.lib"
+built = "build/views/ktex_top_*.lib"
