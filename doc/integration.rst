@@ -1,103 +1,543 @@
 Integration notes
 =================
 
-These notes are for the team that places Kariba-TEX in the shader cluster.
-The ports and their behaviour are in the interface specification; this
-page covers what the surrounding logic and the chip floorplan must do.
+Kariba-TEX goes to chip integration as one hard block, ``ktex_top``, which
+the chip places 84 times, once in each shader cluster. Inside it sit the
+cmap partition, the four lane partitions, the top's own logic and the
+analog team's sensor. The chip sees only the pins and supply pins below,
+and what the ports do is in the interface specification.
 
-Clocks and resets
------------------
+Figures come from run 009, the sign-off of the layouts that commit
+``8d2f167`` builds, unless a table names another source. Each figure is
+given once, in a table, so that a later run can replace it in one place.
 
-``clk_core`` (1.125 GHz), ``clk_fab`` (500 MHz) and ``clk_sns`` (100 MHz)
-are asynchronous to each other. Every clock must run while any reset is
-asserted, because the resets are synchronized on assertion as well as on
-release. Each reset must be held low for at least 40 ns.
+Outline and orientation
+-----------------------
 
-The fill responder (the memory agent that answers ``fill_req_*``) must be
-reset with ``rst_core_n``. A response to a request made before a core reset
-would otherwise be written for a reused MSHR after it.
+The block is a rectangle of **220.644 x 182.250 um** (40,212 um2), as the
+design plan derives it in its Floorplan section. Quads enter at the south
+edge, taps leave at the north edge above their lanes, and the fill port,
+AHB-Lite, the trip flag, the resets and the fabric and sensor clocks are on
+the west edge. ``clk_core`` and the scan pins are at the west end of the
+south edge. The east edge has no signal pin.
 
-After a core reset, ``quad_ready`` stays 0 until the fabric side has sent
-the configuration again, about 10 ``clk_fab`` cycles after the reset ends.
-The LOD unit needs no other handshake.
+The block can be placed upright (R0, as signed off) or mirrored about its
+vertical axis (MY, ``FN`` in DEF). Both keep every SRAM inside upright,
+which the plan requires. Mirroring moves the west-edge interfaces to the
+east edge and reverses the order along the north and south edges, so tap
+port 0 comes to the east end and ``quad_data[0]`` to the east end of the
+quad pins. North and south keep their interfaces. MX and R180 would also
+keep the layer directions, but they turn the SRAMs upside down and swap the
+quad and tap edges, and they have not been built or checked. A rotation by
+90 degrees is not possible, because the pins on M4 and M5 and the straps of
+M7 to M9 would then run across the chip's preferred directions.
 
-Ports
+The pins stand on the M4 and M5 track grids (0.048 um pitch, 0.012 um
+offset) and the rows on the 0.054 um site and 0.270 um row grid. The die
+width is not a whole number of M5 pitches, so a mirrored copy needs a
+different x origin to keep its pins on the tracks.
+
+============ ================================== ====================================
+Orientation  x origin on the chip's grid        y origin on the chip's grid
+============ ================================== ====================================
+R0           a multiple of 0.432 um             a multiple of 2.160 um
+MY (FN)      a multiple of 0.432 um, + 0.324 um a multiple of 2.160 um
+============ ================================== ====================================
+
+Mirroring also moves the M9 straps relative to the block's west edge (see
+Power). A chip bump grid that serves R0 copies serves MY copies only if
+they are shifted to match.
+
+Pins
+----
+
+All signal pins are at the die edge, 0.024 um wide and 0.400 um deep, as
+read from the PINS section of the routed ``ktex_top`` DEF (R0). Spans are
+from the first pin's low edge to the last pin's high edge, in um from the
+block's lower left corner. Bus bits run west to east on the south edge
+and south to north on the west edge. The tap data bits are interleaved with
+each other within their span.
+
+.. csv-table::
+   :header: Pins, Edge, Layer, Span (um)
+   :widths: 50, 8, 8, 20
+
+   "``scan_en``, ``scan_mode``", south, M5, x 1.392 to 1.608
+   ``scan_in[23:0]``, south, M5, x 2.400 to 11.448
+   ``scan_out[23:0]``, south, M5, x 11.856 to 21.096
+   ``clk_core``, south, M5, x 23.184 to 23.208
+   ``quad_data[511:0]``, south, M5, x 27.312 to 217.608
+   "``quad_valid``, ``quad_ready``", south, M5, x 122.160 to 122.568
+   ``tap0_*``, north, M5, x 1.584 to 20.616
+   ``tap1_*``, north, M5, x 59.088 to 77.640
+   ``tap2_*``, north, M5, x 115.920 to 134.664
+   ``tap3_*``, north, M5, x 173.136 to 191.688
+   "``fill_req_data``, ``fill_req_ready``, ``fill_req_valid``", west, M4, y 1.392 to 28.008
+   "``fill_rsp_data``, ``fill_rsp_ready``, ``fill_rsp_valid``", west, M4, y 28.368 to 54.984
+   "``haddr``, ``hrdata``, ``hready``, ``hreadyout``, ``hresp``, ``hsel``, ``hsize``, ``htrans``, ``hwdata``, ``hwrite``", west, M4, y 55.392 to 90.168
+   ``pm_trip``, west, M4, y 90.528 to 90.552
+   "``rst_core_n``, ``rst_fab_n``, ``rst_sns_n``", west, M4, y 90.960 to 91.800
+   "``clk_fab``, ``clk_sns``", west, M4, y 92.160 to 92.616
+
+Layers and keep-outs
+--------------------
+
+The block routes its signals on M2 to M7, and M8 and M9 carry power only.
+The chip must route nothing over the block on M1 to M7, and it joins the
+block's power only at the M9 supply pins. The block's M8 and M9 straps cross
+the whole block at a 21.6 um pitch.
+
+====== =====================================================================
+Layer  Use in the block
+====== =====================================================================
+M1     cell pins and rails
+M2     rails and signal routing
+M3     signal routing
+M4     signal routing, west-edge pins
+M5     signal routing, north and south pins, the partitions' straps
+M6     signal routing, the partitions' straps and supply pins
+M7     signal routing, the top's straps onto the partitions' M6
+M8     power straps only (horizontal)
+M9     power straps only (vertical) and the supply pins
+====== =====================================================================
+
+The rails of the block's rows end at the west and east edges, and the DEF
+lists those ends, and the ends of the M8 straps, as shapes of the ``VDD`` and
+``VSS`` pins. The south edge carries the ``VSS`` rail and the north edge the
+``VDD`` rail. A chip row that abuts the block must continue that order.
+
+The sensor and its keep-outs lie wholly inside the outline, so the chip
+needs no keep-out of its own for them.
+
+===================================== =========================================
+Keep-out                              Where (um, block coordinates)
+===================================== =========================================
+Sensor                                x 103.392 to 117.392, y 84.000 to 94.000
+Sensor halo, no standard cells        4 um around the sensor, x 99.392 to
+                                      121.392, y 80.000 to 98.000
+Sensor routing blockage               M1 to M5 over the whole sensor, except
+                                      the M4 pin column at its west side
+                                      (0.288 um wide)
+Channels between the lanes            no top-level cells, 9.936 um wide, y
+                                      94.000 to 178.240, and the strips beside
+                                      lanes 0 and 3 at the west and east edges
+===================================== =========================================
+
+Power
 -----
+
+The block has three supplies: ``VDD`` and ``VSS`` for all logic and SRAMs,
+and ``VDD_SNS``, the sensor's own quiet 0.7 V. Each supply pin is a 1.6 um
+wide piece of an M9 strap where a bump lands. The M9 straps run north to
+south on a 21.6 um pitch, ``VDD`` and ``VSS`` alternating 10.8 um apart, and
+the bump pitch along a strap is 43.2 um. ``VDD_SNS`` has one dedicated bump
+on its own strap above the sensor. The static drop analysis of sign-off
+places ideal sources on exactly these pins, so its figures hold only if the
+chip puts a bump on every one of them.
+
+======== ===== ========== ============================== ==========================
+Supply   Pins  Size (um)  Pin centres, x (um)            Pin centres, y (um)
+======== ===== ========== ============================== ==========================
+VDD      40    1.6 x 16.0 9.192 + 21.6k, k = 0 to 9      24.8, 68.0, 111.2, 154.4
+VSS      30    1.6 x 16.0 19.992 + 21.6k, k = 0 to 9     35.6, 78.8, 122.0
+VDD_SNS  1     1.6 x 10.0 110.392                        89.0
+======== ===== ========== ============================== ==========================
+
+In an MY copy, x becomes 220.644 - x, so the ``VDD`` pins stand at 17.052 +
+21.6k, the ``VSS`` pins at 6.252 + 21.6k and the ``VDD_SNS`` pin at 110.252
+um from the copy's west edge.
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows 2.5% per rail and 2% on the sensor net. Inside the
+block the plan shares the 2.5% out as 0.5% in each partition and 2.0% at the
+top, because the drops of the two levels add. The block's total below adds
+the top's worst point and the worst partition's, which is on the safe side
+because the two worst points are not the same place. The last column is what
+stays under the limit for the chip's grid and bumps, if the chip counts its
+own drop against the same figure.
+
+========= ======= ========== ================= =========== ==================
+Rail      Limit   Top level  Worst partition   Block total Left for the chip
+========= ======= ========== ================= =========== ==================
+VDD       2.5%    0.80%      0.31% (cmap)      1.11%       1.39%
+VSS       2.5%    1.00%      0.40% (lane)      1.40%       1.10%
+VDD_SNS   2.0%    0.37%      no partition      0.37%       1.63% (11.4 mV,
+                                                                 7.6 ohm)
+========= ======= ========== ================= =========== ==================
+
+The top's worst ``VDD`` and ``VSS`` points are over the cmap, and the
+``VDD_SNS`` point is on the sensor. The ``VDD_SNS`` figure takes the
+sensor's 1.5 mA as its views state it.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off measures power at TT in functional mode on the bench's workload
+run (6549 ns at 1.125 GHz, 4,000 pixels per 1,000 cycles), with activity
+from a simulation without cell delays, so glitch power is left out. Each
+partition is counted with the figure of its own run.
+
+================================ ========== ===================================
+Part                             Power (mW) Source
+================================ ========== ===================================
+Each lane (four)                 3.99       lane sign-off, ``power_mw``
+Cmap                             11.02      cmap sign-off, ``power_mw``
+Top-level cells                  2.51       top sign-off, sum of its instances
+                                            less the sensor
+Sensor, on VDD_SNS               1.05       sensor Liberty (leakage)
+Block, as sign-off reports it    31.60      top sign-off, ``power_mw``
+Block, sensor counted once       30.55      sum of the rows above
+================================ ========== ===================================
+
+Note that the top's ``power_mw`` counts the sensor twice, once from its
+Liberty leakage and once from the macro power entry of the top's sign-off
+configuration, which assumes the Liberty states no power. Integration should
+take the last row, of which all but the sensor's share is drawn from
+``VDD``.
+
+Clocks
+------
+
+``clk_core``, ``clk_fab`` and ``clk_sns`` are asynchronous to each other,
+and every crossing inside the block uses a handshake of two-flop
+synchronizers. No path between them needs a relation at the chip level.
+Every clock must run while any reset is asserted.
+
+========== ========= =========== ================== ================= ==========
+Clock      Frequency Period (ns) Setup uncertainty  Hold uncertainty  Pin
+========== ========= =========== ================== ================= ==========
+clk_core   1.125 GHz 0.888       27 ps              10 ps             south, M5
+clk_fab    500 MHz   2.0         60 ps              10 ps             west, M4
+clk_sns    100 MHz   10.0        300 ps             10 ps             west, M4
+========== ========= =========== ================== ================= ==========
+
+In shift mode every clock runs at 100 MHz with 300 ps of setup and 10 ps of
+hold uncertainty.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay is the delay from a clock pin to the block's registers.
+Sign-off reports it for the top's own registers of each clock, with a
+``BUFx2_ASAP7_75t_R`` driving the pin and 10 fF on it, as the constraints
+model every port. The mean of these registers is the reference from which
+every port budget below counts.
+
+========== ====== ========= ========= ========= =========
+Clock      Corner Mean (ps) Min (ps)  Max (ps)  Registers
+========== ====== ========= ========= ========= =========
+clk_core   SS     398.0     395.9     399.8     624
+clk_core   FF     238.1     236.0     239.8     624
+clk_fab    SS     172.5     171.0     173.5     331
+clk_fab    FF     89.0      87.5      90.3      331
+clk_sns    SS     181.9     176.8     183.3     71
+clk_sns    FF     96.8      94.9      97.9      71
+========== ====== ========= ========= ========= =========
+
+The means are the ``clock_arrival_*_func_*`` figures of the top's sign-off
+report, and the minimum and maximum are over the clock sinks that its SS
+and FF timing runs list. The seven falling-edge registers of ``clk_sns``
+count from the falling edge.
+
+The chip's tree must balance to registers, not to pins. It must bring each
+clock to the block's pin early by the mean above, so that the block's
+reference registers and the registers that drive and receive the quad, tap,
+fill and AHB-Lite ports see the same edge. Between copies of this block,
+which all have the same insertion delay, equal arrival at their clock pins
+gives that. Against any other block the chip's tree must treat the
+clock pin as a sink whose registers lie the mean behind it, at SS and at FF.
+The insertion delay is much shorter at FF than at SS, so a chip tree whose
+own delay scales differently between the corners moves the edge, and that
+move comes out of the port budgets.
+
+The partitions' registers are clocked later than the reference at both
+corners. Their spread was computed with the partitions' routed netlists and
+sign-off's parasitics in one flat session (``make clock-insertion``, which
+runs ``scripts/clock_insertion.tcl`` with the constraints' clocks, drive and
+load and no derate). That session puts the top's own registers 8.7 ps (SS)
+and 4.2 ps (FF) later than sign-off does, so only the offsets from its own
+top-level mean are given.
+
+=================== ====== =========== ================ =========== ================
+Registers           Pins   SS mean     SS range         FF mean     FF range
+=================== ====== =========== ================ =========== ================
+cmap                6,892  +24.5       +10.0 to +49.9   +14.5       +0.5 to +27.5
+lane 0              2,624  +29.9       +18.0 to +40.3   +12.5       +8.1 to +17.6
+lane 1              2,624  +31.3       +19.4 to +41.7   +13.9       +9.5 to +19.0
+lane 2              2,624  +13.5       +1.6 to +23.9    +1.8        -2.6 to +6.9
+lane 3              2,624  +14.6       +2.7 to +25.0    +2.9        -1.5 to +8.0
+all of clk_core     18,012 +22.4       -2.4 to +49.9    +10.1       -2.6 to +27.5
+=================== ====== =========== ================ =========== ================
+
+Offsets are in ps from the mean of the top's own ``clk_core`` registers, and
+the pins include the SRAMs' clock pins. The partitions' budgets count from
+their own means and sign-off of the top sees the partitions through their
+views, so sign-off passes. Our own flat timing, which counts every port from
+the mean over all these registers, misses by up to 10.8 ps (run 009).
+
+Port budgets
+------------
+
+Every budget is the delay outside the port, counted from the reference
+edge, the mean clock arrival at the level's registers. An input budget is
+the time the driving side takes from its edge to the port, and an output
+budget the time the receiving side needs from the port to its next edge.
+For example, a tap output must reach its pin by 888 - 490 - 27 = 371 ps
+after the reference edge. Every budget has a minimum of 0 ps, so an input
+may change at the reference edge itself and an output holds until that
+edge. The constraints drive every input with a ``BUFx2_ASAP7_75t_R`` and
+load every port with 10 fF. No budget moved during closure, except that the
+top's ``scan_en`` in shift mode is timed against ``clk_core`` alone.
+
+Top level
+~~~~~~~~~
+
+The budgets of the top are the specification's. They stand in
+``constraints/ktex_top_func.sdc`` and ``constraints/ktex_top_shift.sdc``.
+
+.. csv-table::
+   :header: Ports, Clock, Input (ps), Output (ps), Mode
+   :widths: 50, 12, 10, 10, 8
+
+   "``quad_valid``, ``quad_data``", clk_core, 355, , func
+   ``quad_ready``, clk_core, , 355, func
+   ``tapN_ready``, clk_core, 490, , func
+   "``tapN_valid``, ``tapN_data``", clk_core, , 490, func
+   "``fill_req_ready``, ``fill_rsp_valid``, ``fill_rsp_data``", clk_core, 445, , func
+   "``fill_req_valid``, ``fill_req_data``, ``fill_rsp_ready``", clk_core, , 445, func
+   "``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``", clk_fab, 900, , func
+   "``hreadyout``, ``hresp``, ``hrdata``, ``pm_trip``", clk_fab, , 900, func
+   "``scan_in[21:0]``, ``scan_out[21:0]``", clk_core, 222, 222, func
+   "``scan_in[22]``, ``scan_out[22]``", clk_fab, 500, 500, func
+   "``scan_in[23]``, ``scan_out[23]``", clk_sns, 2500, 2500, func
+   "every data port, resets included", its own domain, 2500, 2500, shift
+   ``scan_en``, clk_core, 2500, , shift
+
+In functional mode ``scan_en`` and ``scan_mode`` are held at 0, and the
+scan ports, which have no budget of the specification, get a quarter of
+their clock's period so that their paths stay timed. In shift mode
+``scan_mode`` is held at 1 and every port gets a quarter of the 10 ns
+period. Each reset pin in functional mode feeds only the first stage of its
+synchronizer and has no hold check. The wire to it is bounded by one period
+of its clock from the pin (888 ps for ``rst_core_n``, 2000 ps for
+``rst_fab_n``, 10000 ps for ``rst_sns_n``).
+
+Partitions
+~~~~~~~~~~
+
+The partitions' budgets follow from the top's and from the cmap-to-lane
+crossing, as the design plan derives them in its Port budgets section.
+Every partition port is on ``clk_core`` (888 ps in functional mode). In
+shift mode every port of both partitions gets half of the 10 ns period,
+5000 ps each way, and both scan controls are held at 1. In functional mode
+they are held at 0.
+
+The lane's budgets stand in ``constraints/ktex_lane_func.sdc`` and
+``constraints/ktex_lane_shift.sdc``.
+
+================================ ========== =========== ================================
+Lane ports                       Input (ps) Output (ps) Share of the cycle outside
+================================ ========== =========== ================================
+``pix_valid``, ``pix_data``      577.2                  cmap 45% and channel 20%
+``pix_ready``                               595.0       channel 17% and cmap 50%
+``rel_*``                                   532.8       channel 20% and cmap 40%
+``tap_ready``                    520                    490 and 30 of the top's buffer
+``tap_valid``, ``tap_data``                 540         490 and 50 of the top's buffer
+``rst_core_n``                   355.2                  40%, 60% left for the reset tree
+``cfg_*``                        444                    half the cycle
+``evt_*``                                   444         half the cycle
+``scan_in``, ``scan_out``        444        444         half the cycle
+================================ ========== =========== ================================
+
+The cmap's budgets stand in ``constraints/ktex_cmap_func.sdc`` and
+``constraints/ktex_cmap_shift.sdc``.
+
+.. csv-table::
+   :header: Cmap ports, Input (ps), Output (ps), Share of the cycle outside
+   :widths: 40, 10, 10, 40
+
+   "``quad_valid``, ``quad_data``", 385, , 355 and 30 of the top's buffer
+   ``quad_ready``, , 405, 355 and 50 of the top's buffer
+   "``laneN_pix_valid``, ``laneN_pix_data``", , 488.4, channel 20% and lane 35%
+   ``laneN_pix_ready``, 444, , lane 33% and channel 17%
+   ``laneN_rel_*``, 532.8, , lane 40% and channel 20%
+   "``fill_req_ready``, ``fill_rsp_valid``, ``fill_rsp_data``", 444, , half the cycle to the top's fill buffers
+   "``fill_req_valid``, ``fill_req_data``, ``fill_rsp_ready``", , 444, half the cycle to the top's fill buffers
+   ``rst_core_n``, 355.2, , "40%, 60% left for the reset tree"
+   ``cfg_*``, 444, , half the cycle
+   ``evt_*``, , 444, half the cycle
+   "``scan_in``, ``scan_out``", 444, 444, half the cycle
+
+The plan allows the top 30 ps of buffer on a quad or tap input. The routed
+top takes 80 to 105 ps at SS from such a port to the partition's pin, which
+the partitions' own slack covers in sign-off (run 009).
+
+Ports and handshakes
+--------------------
 
 All valid/ready ports follow the usual rule: a raised valid stays up with
 its data unchanged until it is taken. ``quad_ready``, ``tapN_valid``,
-``fill_req_valid``, ``fill_rsp_ready`` and ``hreadyout`` come from
-registers (or an AND of registers of the same clock). Inputs are timed
-against the budgets of the specification: 355 ps on the quad link, 490 ps
-on the tap ports, 445 ps on the fill ports and 900 ps on AHB-Lite and
-``pm_trip``, each from the mean clock arrival at the registers, with a
-``BUFx2_ASAP7_75t_R`` driver and 10 fF of load.
+``fill_req_valid``, ``fill_rsp_ready`` and ``hreadyout`` come from registers
+(or an AND of registers of the same clock).
 
 Texel fetch must pair each replay or confirm with the oldest unresolved
-provisional pixel of the same lane. Replays and confirms can come after
-the final taps of later pixels.
+provisional pixel of the same lane. Replays and confirms can come after the
+final taps of later pixels. The fill responder (the memory agent that
+answers ``fill_req_*``) must return responses in request order.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, which may be asserted and
+released at any time while every clock runs. The block synchronizes each
+reset on assertion as well as on release and closes the domain's ports from
+registers before its logic enters reset. The rules are in the interface
+specification, Resets.
+
+============== =========== ===================================================
+Reset          Minimum low What it does alone
+============== =========== ===================================================
+``rst_core_n`` 40 ns       clears the cmap and the lanes, with pixels in flight,
+                           outstanding fills, every valid bit of the cache and
+                           the event counters
+``rst_fab_n``  40 ns       returns every register to its reset value and sends
+                           the reset configuration to the core and the sensor
+                           domain, while the core keeps its cache contents
+``rst_sns_n``  40 ns       clears the sensor's capture registers and the
+                           reading's valid bit
+============== =========== ===================================================
+
+40 ns is 4 cycles of ``clk_sns``, 20 of ``clk_fab`` and 45 of ``clk_core``,
+enough for the slowest clock that must see each reset. The three may be
+asserted together or in any order.
+
+The fill responder must be reset with ``rst_core_n``. A response to a request
+made before a core reset would otherwise be written for a reused MSHR.
+
+After a reset the fabric side sends the configuration to the core and the
+sensor domain by itself, and ``quad_ready`` stays 0 until the core has
+applied it (about 10 ``clk_fab`` cycles after a core reset ends). Software
+then follows this order:
+
+1. Read ``STATUS`` until bit 0 (core configured) is 1 and bits 1 and 2 (core
+   and sensor in reset) are 0.
+2. After a fabric reset, write ``CTRL``, ``SNS_CTRL`` and ``TRIP_LEVEL``
+   again where other than reset values are wanted, because the reset
+   returned them to those values.
+3. Only then let the LOD unit send quads.
+
+Note that a fabric reset sends the reset value of ``CTRL`` to the core
+whether or not quads are in flight. ``CTRL`` must change only while no quad
+is in flight, so the chip should hold the LOD unit's quads while the fabric
+side is reset.
 
 Software
 --------
 
-``CTRL`` must be changed only while no quad is in flight and no
-provisional pixel is unresolved. After the residency map changes, software
-writes ``INVALIDATE``; pixels that missed before it may still get values
-requested before it, and every lookup after it gets values requested after
-it.
+``CTRL`` must be changed only while no quad is in flight and no provisional
+pixel is unresolved. After the residency map changes, software writes
+``INVALIDATE``. Pixels that missed before it may still get values requested
+before it, and every lookup after it gets values requested after it.
 
-Floorplan and power
--------------------
+Test
+----
 
-Quads enter on the south edge, taps leave on the north edge above their
-lanes, and the fill port, AHB-Lite, the resets and ``pm_trip`` are on the
-west edge. The block routes to M7. M8 and M9 carry power only, and the
-block's supply pins for ``VDD`` and ``VSS`` are on M9 at the bump plan's
-positions. ``VDD_SNS`` is the sensor's own 0.7 V supply and needs one
-dedicated bump above the sensor; it draws 1.5 mA.
+In shift mode (``scan_en`` = 1, ``scan_mode`` = 1) every clock runs at
+100 MHz and the 24 chains shift one bit a cycle. No chain crosses a clock
+domain, and no SRAM is read or written while ``scan_en`` is 1. In scan mode
+the reset synchronizers are bypassed, so the reset pins act on their domains
+directly. The shift mode's constraints leave ``scan_en`` free, so capture at
+100 MHz is timed as well. Capture at the functional clock rates is not
+constrained, and no test patterns have been generated for the block.
 
-Hand-off views
+The chain lengths come from the scan shift simulation of the routed
+netlists (run 009), which traced 18,398 scan flops on the chains, every
+scan flop of the netlist. An inverting chain returns the complement of what
+was shifted in.
+
+.. csv-table::
+   :header: Chains, Clock, Through, Flops, Shift cycles, Polarity
+   :widths: 40, 10, 10, 8, 8, 10
+
+   "0, 1, 2, 3", clk_core, cmap, "1,721", "1,721", inverting
+   "4, 6 (lane 0), 8, 10 (lane 1), 12, 14 (lane 2), 16, 18 (lane 3)", clk_core, lanes, 655, 655, inverting
+   "5, 7 (lane 0), 9, 11 (lane 1), 13, 15 (lane 2), 17, 19 (lane 3)", clk_core, lanes, 656, 656, upright
+   "20, 21", clk_core, top, 312, 312, upright
+   22, clk_fab, top, 331, 331, inverting
+   23, clk_sns, top, 71, 70, inverting
+
+Chain 23 starts with the seven falling-edge registers that drive the
+sensor's ``en`` and ``trim``, so its 71 flops shift through in 70 cycles.
+
+Sensor
+------
+
+The sensor ``tdsensor`` is the analog team's black box. Its LEF, its
+Liberty at SS, TT and FF and its behavioural model in ``macros/tdsensor/``
+are written by us from the figures the analog team gave, and its layout is
+not in the block's GDS. Sign-off's DRC and LVS take it as its LEF pins
+only. The analog team's own views must match what ours assume.
+
+================ ==============================================================
+Item             What the block's views assume
+================ ==============================================================
+Size             14.000 x 10.000 um, a block with X and Y symmetry
+Signal pins      all on M4 at the sensor's west edge, 0.240 x 0.024 um, from
+                 ``droop[0]`` at y 0.816 to ``trim[5]`` at y 8.904 (0.288 um
+                 pitch), in the order droop, temp, strobe, clk, en, trim
+Supply pins      ``VDD_SNS`` and ``VSS`` on M6, each two full-width stripes
+                 (``VSS`` at y 1.216 and 6.080, ``VDD_SNS`` at y 3.648 and
+                 8.512, 0.544 um wide)
+Blockage         M1 to M5 over the whole sensor, M4 except its pin column
+Halo             free of standard cells (see Layers and keep-outs)
+Outputs          ``temp``, ``droop`` and ``strobe`` 400 ps after the rising
+                 edge of ``clk`` at every corner, whatever the slew and load,
+                 with 8 to 128 ps of transition into 0.72 to 46.08 fF
+Inputs           ``en`` and ``trim`` 200 ps setup and 100 ps hold to the
+                 rising edge of ``clk``, and 1 fF on every input
+Supply           ``VDD_SNS`` at 0.7 V in every corner, 1.5 mA (1.05 mW, given
+                 as leakage)
+Corners          SS at 100 C, TT at 25 C, FF at 0 C, all at 0.7 V
+Model            while ``en`` is 1, one strobe every eighth rising edge with
+                 the codes of the testbench's stimulus; ``trim`` is ignored
+================ ==============================================================
+
+The block's ``en`` and ``trim`` leave falling-edge registers, so each side
+of the check has half a 10 ns cycle. Readings are captured on the rising
+edge after the strobe. Because all three Liberty corners assume the sensor's
+own supply, the constraints derate the sensor by 10% each way, as they do
+the typical-only SRAMs.
+
+These figures rest on our views of the sensor: the timing of every path to
+and from it, the ``VDD_SNS`` drop and the via arrays sized for it, the
+sensor's share of the power, the keep-outs and the bump above it, and the
+sensor readings of the testbench.
+
+Estimates and unchecked items
+-----------------------------
+
+These figures are estimates:
+
+- every timing and power figure that involves the SRAMs, whose kit views are
+  typical-only (timing carries a 10% derate on them, and simulation uses our
+  own models of all three macros),
+- every figure that involves the sensor (see Sensor),
+- the power on the workload, which leaves out glitch power.
+
+DRC ran on a sample of windows at every level (36 of 45 in the lane, 36 of
+160 in the cmap, 88 of 437 at the top). A second draw was clean at every
+level too, and windows outside both draws have not been run.
+
+Hand-off files
 --------------
 
 ``make handoff`` collects the block in ``build/handoff/``, one folder for
 each level (``ktex_top``, ``ktex_lane``, ``ktex_cmap``) and one for the
 sensor. A manifest there lists every file with its size and the commit it
 was built from. The step stops unless each level's last whole sign-off run
-passed on the same layout.
+passed on the same layout. The LEF and Liberty views of the three levels are
+also committed under ``views/``.
 
-============================== =====================================================
-File                           Contents
-============================== =====================================================
-``LEVEL.gds``                  layout, with the partitions' own layouts at the top
-``LEVEL.lef``                  abstract: pins, supply pins and obstructions
-``LEVEL_ss.lib`` (tt, ff)      timing model at SS, TT and FF
-``LEVEL.v``                    routed netlist; the top's file holds the partitions too
-``LEVEL_SS.spef`` (TT, FF)     sign-off's parasitics of each corner
-``LEVEL_func.sdc`` (shift)     constraints of each mode, with the port budgets
-``tdsensor/``                  the sensor's LEF, Liberty and behavioural model
-============================== =====================================================
-
-The SRAMs and the sensor have no layout of their own here. Their cells in
-the GDS hold only their LEF pins, on the drawing, pin and label layers, as
-sign-off takes them, and must be replaced by the real layouts. The top's
-LEF blocks every layer from M1 to M9 over the whole block, the sensor and
-its halo included, and has the supply pins described above. Note that the
-ends of the grid straps on M5 to M7 reach 0.027 um beyond the block's south
-and north edges, and the rails on M1 and M2 0.009 um, so the LEF's
-obstructions do too.
-
-Each Liberty view is written from the routed layout with one corner
-loaded and without the ports' driving cells. The model leaves out the
-exceptions that name a ``-to`` or ``-through`` point, which at the top are
-the max-delay and hold exceptions between the three clocks. The views are
-timed with the router's own extraction, while the SPEF files are
-sign-off's. The kit's extraction rules have a single corner, so the three
-SPEF files of a level are equal.
-
-The SDC files are flat and need no helper script. Each port budget is
-written against the register clock pin whose arrival lies nearest the mean
-(``-reference_pin``), so the files are read with propagated clocks. Times
-are in ps and capacitances in fF.
-
-The SRAM and sensor views are typical-only or written by us, so every
-figure that rests on them is an estimate.
+============================== ==============================================
