@@ -3,7 +3,7 @@ Integration notes
 
 Kariba-TEX goes to chip integration as one hard block, ``ktex_top``, which
 the chip places 84 times, once in each shader cluster. Inside it sit the
-cmap partition, the four lane partitions, the top's own logic and the
+cmap partition, the four lane partitions, the top-level logic and the
 analog team's sensor. The chip sees only the pins and supply pins below,
 and what the ports do is in the interface specification.
 
@@ -22,15 +22,16 @@ the west edge. ``clk_core`` and the scan pins are at the west end of the
 south edge. The east edge has no signal pin.
 
 The block can be placed upright (R0, as signed off) or mirrored about its
-vertical axis (MY, ``FN`` in DEF). Both keep every SRAM inside upright,
+vertical axis (MY, ``FN`` in DEF). Both keep the SRAMs inside upright,
 which the plan requires. Mirroring moves the west-edge interfaces to the
 east edge and reverses the order along the north and south edges, so tap
 port 0 comes to the east end and ``quad_data[0]`` to the east end of the
 quad pins. North and south keep their interfaces. MX and R180 would also
 keep the layer directions, but they turn the SRAMs upside down and swap the
-quad and tap edges, and they have not been built or checked. A rotation by
-90 degrees is not possible, because the pins on M4 and M5 and the straps of
-M7 to M9 would then run across the chip's preferred directions.
+quad and tap edges. Only R0 has been built and checked, and MY follows from
+the geometry alone. A rotation by 90 degrees is not possible, because the
+pins on M4 and M5 and the straps of M7 to M9 would then run across the
+chip's preferred directions.
 
 The pins stand on the M4 and M5 track grids (0.048 um pitch, 0.012 um
 offset) and the rows on the 0.054 um site and 0.270 um row grid. The die
@@ -44,19 +45,19 @@ R0           a multiple of 0.432 um             a multiple of 2.160 um
 MY (FN)      a multiple of 0.432 um, + 0.324 um a multiple of 2.160 um
 ============ ================================== ====================================
 
-Mirroring also moves the M9 straps relative to the block's west edge (see
-Power). A chip bump grid that serves R0 copies serves MY copies only if
-they are shifted to match.
+Mirroring also moves the M9 straps relative to the west edge of the block
+(see Power). A chip bump grid that serves R0 copies serves MY copies only
+if they are shifted to match.
 
 Pins
 ----
 
 All signal pins are at the die edge, 0.024 um wide and 0.400 um deep, as
 read from the PINS section of the routed ``ktex_top`` DEF (R0). Spans are
-from the first pin's low edge to the last pin's high edge, in um from the
-block's lower left corner. Bus bits run west to east on the south edge
-and south to north on the west edge. The tap data bits are interleaved with
-each other within their span.
+from the low edge of the first pin to the high edge of the last, in um from
+the lower left corner of the block. Bus bits run west to east on the south
+edge and south to north on the west edge. The tap data bits are interleaved
+with each other within their span.
 
 .. csv-table::
    :header: Pins, Edge, Layer, Span (um)
@@ -84,8 +85,8 @@ Layers and keep-outs
 
 The block routes its signals on M2 to M7, and M8 and M9 carry power only.
 The chip must route nothing over the block on M1 to M7, and it joins the
-block's power only at the M9 supply pins. The block's M8 and M9 straps cross
-the whole block at a 21.6 um pitch.
+power grid only at the M9 supply pins. The M8 and M9 straps cross the whole
+block at a 21.6 um pitch.
 
 ====== =====================================================================
 Layer  Use in the block
@@ -101,13 +102,14 @@ M8     power straps only (horizontal)
 M9     power straps only (vertical) and the supply pins
 ====== =====================================================================
 
-The rails of the block's rows end at the west and east edges, and the DEF
-lists those ends, and the ends of the M8 straps, as shapes of the ``VDD`` and
-``VSS`` pins. The south edge carries the ``VSS`` rail and the north edge the
-``VDD`` rail. A chip row that abuts the block must continue that order.
+The rails of the standard-cell rows end at the west and east edges, and the
+DEF lists those ends, and the ends of the M8 straps, as shapes of the
+``VDD`` and ``VSS`` pins. The south edge carries the ``VSS`` rail and the
+north edge the ``VDD`` rail. A chip row that abuts the block must continue
+that order.
 
 The sensor and its keep-outs lie wholly inside the outline, so the chip
-needs no keep-out of its own for them.
+needs no further keep-out for them.
 
 ===================================== =========================================
 Keep-out                              Where (um, block coordinates)
@@ -127,13 +129,13 @@ Power
 -----
 
 The block has three supplies: ``VDD`` and ``VSS`` for all logic and SRAMs,
-and ``VDD_SNS``, the sensor's own quiet 0.7 V. Each supply pin is a 1.6 um
-wide piece of an M9 strap where a bump lands. The M9 straps run north to
-south on a 21.6 um pitch, ``VDD`` and ``VSS`` alternating 10.8 um apart, and
-the bump pitch along a strap is 43.2 um. ``VDD_SNS`` has one dedicated bump
-on its own strap above the sensor. The static drop analysis of sign-off
-places ideal sources on exactly these pins, so its figures hold only if the
-chip puts a bump on every one of them.
+and ``VDD_SNS``, a separate quiet 0.7 V for the sensor. Each supply pin is a
+1.6 um wide piece of an M9 strap where a bump lands. The M9 straps run north
+to south on a 21.6 um pitch, ``VDD`` and ``VSS`` alternating 10.8 um apart,
+and the bump pitch along a strap is 43.2 um. ``VDD_SNS`` has one dedicated
+bump on a separate strap above the sensor. The static drop analysis of
+sign-off places ideal sources on exactly these pins, so its figures hold
+only if the chip puts a bump on each of them.
 
 ======== ===== ========== ============================== ==========================
 Supply   Pins  Size (um)  Pin centres, x (um)            Pin centres, y (um)
@@ -152,11 +154,11 @@ Static drop
 
 The specification allows 2.5% per rail and 2% on the sensor net. Inside the
 block the plan shares the 2.5% out as 0.5% in each partition and 2.0% at the
-top, because the drops of the two levels add. The block's total below adds
-the top's worst point and the worst partition's, which is on the safe side
-because the two worst points are not the same place. The last column is what
-stays under the limit for the chip's grid and bumps, if the chip counts its
-own drop against the same figure.
+top, because the drops of the two levels add. The block total below adds the
+worst point of the top level and that of the worst partition, which is on
+the safe side because the two worst points are not the same place. The last
+column is what stays under the limit for the chip's grid and bumps, if the
+chip counts its own drop against the same figure.
 
 ========= ======= ========== ================= =========== ==================
 Rail      Limit   Top level  Worst partition   Block total Left for the chip
@@ -167,17 +169,17 @@ VDD_SNS   2.0%    0.37%      no partition      0.37%       1.63% (11.4 mV,
                                                                  7.6 ohm)
 ========= ======= ========== ================= =========== ==================
 
-The top's worst ``VDD`` and ``VSS`` points are over the cmap, and the
-``VDD_SNS`` point is on the sensor. The ``VDD_SNS`` figure takes the
+The worst ``VDD`` and ``VSS`` points of the top level are over the cmap, and
+the ``VDD_SNS`` point is on the sensor. The ``VDD_SNS`` figure takes the
 sensor's 1.5 mA as its views state it.
 
 Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off measures power at TT in functional mode on the bench's workload
-run (6549 ns at 1.125 GHz, 4,000 pixels per 1,000 cycles), with activity
-from a simulation without cell delays, so glitch power is left out. Each
-partition is counted with the figure of its own run.
+Sign-off measures power at TT in functional mode on the workload run of the
+testbench (6549 ns at 1.125 GHz, 4,000 pixels per 1,000 cycles), with
+activity from a simulation without cell delays, so glitch power is left out.
+Each partition is counted with the figure of its partition run.
 
 ================================ ========== ===================================
 Part                             Power (mW) Source
@@ -192,16 +194,16 @@ Block, sensor counted once       30.55      sum of the rows above
 ================================ ========== ===================================
 
 Note that the top's ``power_mw`` counts the sensor twice, once from its
-Liberty leakage and once from the macro power entry of the top's sign-off
-configuration, which assumes the Liberty states no power. Integration should
-take the last row, of which all but the sensor's share is drawn from
-``VDD``.
+Liberty leakage and once from the macro power entry in the sign-off
+configuration of the top, which assumes the Liberty states no power.
+Integration should take the last row, of which all but the sensor's share is
+drawn from ``VDD``.
 
 Clocks
 ------
 
 ``clk_core``, ``clk_fab`` and ``clk_sns`` are asynchronous to each other,
-and every crossing inside the block uses a handshake of two-flop
+and the crossings inside the block use handshakes of two-flop
 synchronizers. No path between them needs a relation at the chip level.
 Every clock must run while any reset is asserted.
 
@@ -213,17 +215,17 @@ clk_fab    500 MHz   2.0         60 ps              10 ps             west, M4
 clk_sns    100 MHz   10.0        300 ps             10 ps             west, M4
 ========== ========= =========== ================== ================= ==========
 
-In shift mode every clock runs at 100 MHz with 300 ps of setup and 10 ps of
-hold uncertainty.
+In shift mode all three clocks run at 100 MHz with 300 ps of setup and 10 ps
+of hold uncertainty.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The insertion delay is the delay from a clock pin to the block's registers.
-Sign-off reports it for the top's own registers of each clock, with a
+The insertion delay is the delay from a clock pin to the registers.
+Sign-off reports it for the top-level registers of each clock, with a
 ``BUFx2_ASAP7_75t_R`` driving the pin and 10 fF on it, as the constraints
-model every port. The mean of these registers is the reference from which
-every port budget below counts.
+model all ports. The mean of these registers is the reference from which
+the top-level port budgets count.
 
 ========== ====== ========= ========= ========= =========
 Clock      Corner Mean (ps) Min (ps)  Max (ps)  Registers
@@ -242,11 +244,11 @@ and FF timing runs list. The seven falling-edge registers of ``clk_sns``
 count from the falling edge.
 
 The chip's tree must balance to registers, not to pins. It must bring each
-clock to the block's pin early by the mean above, so that the block's
-reference registers and the registers that drive and receive the quad, tap,
-fill and AHB-Lite ports see the same edge. Between copies of this block,
-which all have the same insertion delay, equal arrival at their clock pins
-gives that. Against any other block the chip's tree must treat the
+clock to the pin of the block early by the mean above, so that the reference
+registers of the block and the registers that drive and receive the quad,
+tap, fill and AHB-Lite ports see the same edge. Between copies of this
+block, which all have the same insertion delay, equal arrival at their clock
+pins gives that. Against any other block the chip's tree must treat the
 clock pin as a sink whose registers lie the mean behind it, at SS and at FF.
 The insertion delay is much shorter at FF than at SS, so a chip tree whose
 own delay scales differently between the corners moves the edge, and that
@@ -256,9 +258,9 @@ The partitions' registers are clocked later than the reference at both
 corners. Their spread was computed with the partitions' routed netlists and
 sign-off's parasitics in one flat session (``make clock-insertion``, which
 runs ``scripts/clock_insertion.tcl`` with the constraints' clocks, drive and
-load and no derate). That session puts the top's own registers 8.7 ps (SS)
-and 4.2 ps (FF) later than sign-off does, so only the offsets from its own
-top-level mean are given.
+load and no derate). That session puts the top-level registers 8.7 ps (SS)
+and 4.2 ps (FF) later than sign-off does, so only the offsets from the
+top-level mean of the same session are given.
 
 =================== ====== =========== ================ =========== ================
 Registers           Pins   SS mean     SS range         FF mean     FF range
@@ -271,25 +273,25 @@ lane 3              2,624  +14.6       +2.7 to +25.0    +2.9        -1.5 to +8.0
 all of clk_core     18,012 +22.4       -2.4 to +49.9    +10.1       -2.6 to +27.5
 =================== ====== =========== ================ =========== ================
 
-Offsets are in ps from the mean of the top's own ``clk_core`` registers, and
+Offsets are in ps from the mean of the top-level ``clk_core`` registers, and
 the pins include the SRAMs' clock pins. The partitions' budgets count from
-their own means and sign-off of the top sees the partitions through their
-views, so sign-off passes. Our own flat timing, which counts every port from
+their means and sign-off of the top sees the partitions through their views,
+so sign-off passes. The project's flat timing, which counts each port from
 the mean over all these registers, misses by up to 10.8 ps (run 009).
 
 Port budgets
 ------------
 
-Every budget is the delay outside the port, counted from the reference
-edge, the mean clock arrival at the level's registers. An input budget is
-the time the driving side takes from its edge to the port, and an output
-budget the time the receiving side needs from the port to its next edge.
-For example, a tap output must reach its pin by 888 - 490 - 27 = 371 ps
-after the reference edge. Every budget has a minimum of 0 ps, so an input
-may change at the reference edge itself and an output holds until that
-edge. The constraints drive every input with a ``BUFx2_ASAP7_75t_R`` and
-load every port with 10 fF. No budget moved during closure, except that the
-top's ``scan_en`` in shift mode is timed against ``clk_core`` alone.
+Every budget is the delay outside the port, counted from the reference edge,
+the mean clock arrival at the registers of the level. An input budget is the
+time the driving side takes from its edge to the port, and an output budget
+the time the receiving side needs from the port to its next edge. For
+example, a tap output must reach its pin by 888 - 490 - 27 = 371 ps after
+the reference edge. Every budget has a minimum of 0 ps, so an input may
+change at the reference edge itself and an output holds until that edge. The
+constraints drive each input with a ``BUFx2_ASAP7_75t_R`` and load each port
+with 10 fF. No budget moved during closure, except that the top's
+``scan_en`` in shift mode is timed against ``clk_core`` alone.
 
 Top level
 ~~~~~~~~~
@@ -312,13 +314,13 @@ The budgets of the top are the specification's. They stand in
    "``scan_in[21:0]``, ``scan_out[21:0]``", clk_core, 222, 222, func
    "``scan_in[22]``, ``scan_out[22]``", clk_fab, 500, 500, func
    "``scan_in[23]``, ``scan_out[23]``", clk_sns, 2500, 2500, func
-   "every data port, resets included", its own domain, 2500, 2500, shift
+   "all data ports, resets included", that of the port, 2500, 2500, shift
    ``scan_en``, clk_core, 2500, , shift
 
 In functional mode ``scan_en`` and ``scan_mode`` are held at 0, and the
 scan ports, which have no budget of the specification, get a quarter of
 their clock's period so that their paths stay timed. In shift mode
-``scan_mode`` is held at 1 and every port gets a quarter of the 10 ns
+``scan_mode`` is held at 1 and each port gets a quarter of the 10 ns
 period. Each reset pin in functional mode feeds only the first stage of its
 synchronizer and has no hold check. The wire to it is bounded by one period
 of its clock from the pin (888 ps for ``rst_core_n``, 2000 ps for
@@ -330,7 +332,7 @@ Partitions
 The partitions' budgets follow from the top's and from the cmap-to-lane
 crossing, as the design plan derives them in its Port budgets section.
 Every partition port is on ``clk_core`` (888 ps in functional mode). In
-shift mode every port of both partitions gets half of the 10 ns period,
+shift mode each port of both partitions gets half of the 10 ns period,
 5000 ps each way, and both scan controls are held at 1. In functional mode
 they are held at 0.
 
@@ -372,7 +374,7 @@ The cmap's budgets stand in ``constraints/ktex_cmap_func.sdc`` and
 
 The plan allows the top 30 ps of buffer on a quad or tap input. The routed
 top takes 80 to 105 ps at SS from such a port to the partition's pin, which
-the partitions' own slack covers in sign-off (run 009).
+the partitions' slack covers in sign-off (run 009).
 
 Ports and handshakes
 --------------------
@@ -390,9 +392,9 @@ answers ``fill_req_*``) must return responses in request order.
 Resets
 ------
 
-Each domain has its own active-low reset pin, which may be asserted and
-released at any time while every clock runs. The block synchronizes each
-reset on assertion as well as on release and closes the domain's ports from
+Each domain has an active-low reset pin, which may be asserted and released
+at any time while all clocks run. The block synchronizes each reset on
+assertion as well as on release and closes the ports of the domain from
 registers before its logic enters reset. The rules are in the interface
 specification, Resets.
 
@@ -444,7 +446,7 @@ before it, and every lookup after it gets values requested after it.
 Test
 ----
 
-In shift mode (``scan_en`` = 1, ``scan_mode`` = 1) every clock runs at
+In shift mode (``scan_en`` = 1, ``scan_mode`` = 1) all clocks run at
 100 MHz and the 24 chains shift one bit a cycle. No chain crosses a clock
 domain, and no SRAM is read or written while ``scan_en`` is 1. In scan mode
 the reset synchronizers are bypassed, so the reset pins act on their domains
@@ -453,8 +455,8 @@ directly. The shift mode's constraints leave ``scan_en`` free, so capture at
 constrained, and no test patterns have been generated for the block.
 
 The chain lengths come from the scan shift simulation of the routed
-netlists (run 009), which traced 18,398 scan flops on the chains, every
-scan flop of the netlist. An inverting chain returns the complement of what
+netlists (run 009), which traced 18,398 scan flops on the chains, all the
+scan flops of the netlist. An inverting chain returns the complement of what
 was shifted in.
 
 .. csv-table::
@@ -477,11 +479,11 @@ Sensor
 The sensor ``tdsensor`` is the analog team's black box. Its LEF, its
 Liberty at SS, TT and FF and its behavioural model in ``macros/tdsensor/``
 are written by us from the figures the analog team gave, and its layout is
-not in the block's GDS. Sign-off's DRC and LVS take it as its LEF pins
-only. The analog team's own views must match what ours assume.
+not in the GDS of the block. Sign-off's DRC and LVS take it as its LEF pins
+only. The views that the analog team delivers must match what ours assume.
 
 ================ ==============================================================
-Item             What the block's views assume
+Item             What our views assume
 ================ ==============================================================
 Size             14.000 x 10.000 um, a block with X and Y symmetry
 Signal pins      all on M4 at the sensor's west edge, 0.240 x 0.024 um, from
@@ -493,24 +495,24 @@ Supply pins      ``VDD_SNS`` and ``VSS`` on M6, each two full-width stripes
 Blockage         M1 to M5 over the whole sensor, M4 except its pin column
 Halo             free of standard cells (see Layers and keep-outs)
 Outputs          ``temp``, ``droop`` and ``strobe`` 400 ps after the rising
-                 edge of ``clk`` at every corner, whatever the slew and load,
+                 edge of ``clk`` at all corners, whatever the slew and load,
                  with 8 to 128 ps of transition into 0.72 to 46.08 fF
 Inputs           ``en`` and ``trim`` 200 ps setup and 100 ps hold to the
-                 rising edge of ``clk``, and 1 fF on every input
-Supply           ``VDD_SNS`` at 0.7 V in every corner, 1.5 mA (1.05 mW, given
+                 rising edge of ``clk``, and 1 fF on each input
+Supply           ``VDD_SNS`` at 0.7 V in all corners, 1.5 mA (1.05 mW, given
                  as leakage)
 Corners          SS at 100 C, TT at 25 C, FF at 0 C, all at 0.7 V
 Model            while ``en`` is 1, one strobe every eighth rising edge with
                  the codes of the testbench's stimulus; ``trim`` is ignored
 ================ ==============================================================
 
-The block's ``en`` and ``trim`` leave falling-edge registers, so each side
+The ``en`` and ``trim`` of the block leave falling-edge registers, so each side
 of the check has half a 10 ns cycle. Readings are captured on the rising
 edge after the strobe. Because all three Liberty corners assume the sensor's
-own supply, the constraints derate the sensor by 10% each way, as they do
+separate supply, the constraints derate the sensor by 10% each way, as they do
 the typical-only SRAMs.
 
-These figures rest on our views of the sensor: the timing of every path to
+These figures rest on our views of the sensor: the timing of the paths to
 and from it, the ``VDD_SNS`` drop and the via arrays sized for it, the
 sensor's share of the power, the keep-outs and the bump above it, and the
 sensor readings of the testbench.
@@ -520,15 +522,15 @@ Estimates and unchecked items
 
 These figures are estimates:
 
-- every timing and power figure that involves the SRAMs, whose kit views are
+- the timing and power figures that involve the SRAMs, whose kit views are
   typical-only (timing carries a 10% derate on them, and simulation uses our
   own models of all three macros),
-- every figure that involves the sensor (see Sensor),
+- the figures that involve the sensor (see Sensor),
 - the power on the workload, which leaves out glitch power.
 
 DRC ran on a sample of windows at every level (36 of 45 in the lane, 36 of
-160 in the cmap, 88 of 437 at the top). A second draw was clean at every
-level too, and windows outside both draws have not been run.
+160 in the cmap, 88 of 437 at the top). A second draw was clean at all
+levels too, and windows outside both draws have not been run.
 
 Hand-off files
 --------------
