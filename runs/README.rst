@@ -41,3 +41,4 @@ ImageMagick before they are committed.
    009, ktex_cmap, sign-off PASS, +37.2, 0, +3.9, , 0, 35468, 5454.1, 009_signoff
    009, ktex_top, sign-off PASS, +9.9, 0, +6.8, 4 tracks, 0, 5631, 765.1, 009_signoff
    009, ktex_top, flat timing, -8.1, , -10.8, , , , , 009_signoff
+   011, all, own checks on deliberate faults, , , , , , , , 011_faults
