@@ -26,9 +26,8 @@ foreach level_name [concat [dict keys $placements] $level] {
 foreach path [concat $netlists constraints/${level}_$mode.sdc] {
     if {![file exists $path]} { lappend missing $path }
 }
-foreach level_name [concat [dict keys $placements] $level] {
-    set path $build/signoff/$level_name/parasitics/$extraction.spef
-    if {![file exists $path]} { lappend missing $path }
+if {![info exists env(KTEX_SPEF)] || ![file exists $env(KTEX_SPEF)]} {
+    lappend missing "stitched parasitics (KTEX_SPEF)"
 }
 if {[llength $missing]} {
     puts "FAIL: missing inputs of the flat timing of $level ($mode, $corner):"
@@ -80,13 +79,15 @@ foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || $kind eq ""} continue
     set driver [get_pins -quiet $name]
-    if {![llength $driver]} { set driver [get_ports -quiet $name] }
-    if {![llength $driver]} {
+    if {[llength $driver]} {
+        set net [get_nets -quiet -of_objects $driver]
+    } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+    } else {
         puts "FAIL: annotation report names $name, which is neither pin nor port"
         incr faults
         continue
     }
-    set net [get_nets -quiet -of_objects $driver]
     set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1 : 0}]
     if {$loads > 0} {
         puts "FAIL: $kind driver $name has loads but no extracted wire"

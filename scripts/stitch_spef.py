@@ -141,9 +141,26 @@ def main():
                 sys.exit(f"FAIL: {instance} joins ports {' '.join(joined)} of one net to different top nets")
             boundary[reference] = (join_of[(instance, joined[0])], set(joined))
 
-        loose_nodes = {}
+        # Every port node of the partition by the node it becomes, so that a
+        # coupling capacitor in another net that names it lands on it too.
+        # A port that the top leaves open keeps its node inside its net.
+        port_node = {}
+        for block in nets:
+            reference, _, parts = sections(block)
+            own_ports = boundary[reference][1] if reference in boundary else set()
+            owner = boundary[reference][0][0] if reference in boundary else f"*{base + int(reference[1:])}"
+            loose = 0
+            for line in parts["*CONN"]:
+                if not line.startswith("*P "):
+                    continue
+                port = line.split()[1]
+                if port in own_ports:
+                    port_node[port] = join_of[(instance, port)][1]
+                else:
+                    port_node[port] = f"{owner}:{OFFSET_LOOSE + loose}"
+                    loose += 1
 
-        def rename(token, own_ports, target):
+        def rename(token):
             match = REFERENCE.match(token)
             if match:
                 reference = f"*{match.group(1)}"
@@ -154,25 +171,20 @@ def main():
                     return f"{net}:{OFFSET_INSIDE + int(match.group(2))}"
                 index = base + int(match.group(1))
                 return f"*{index}" if match.group(2) is None else f"*{index}:{match.group(2)}"
-            if token in own_ports:
-                return join_of[(instance, token)][1]
-            if token in loose_nodes:
-                return loose_nodes[token]
+            if token in port_node:
+                return port_node[token]
+            if ":" not in token:
+                sys.exit(f"FAIL: {path} names {token}, which is neither a port nor a node")
             return token
 
         for block in nets:
             reference, total, parts = sections(block)
-            own_ports = boundary[reference][1] if reference in boundary else set()
-            loose = [line.split()[1] for line in parts["*CONN"] if line.startswith("*P ") and line.split()[1] not in own_ports]
-            # A port that the top leaves open keeps its node inside the net.
-            owner = boundary[reference][0][0] if reference in boundary else f"*{base + int(reference[1:])}"
-            loose_nodes = {port: f"{owner}:{OFFSET_LOOSE + number}" for number, port in enumerate(loose)}
             conn = []
             for line in parts["*CONN"]:
                 if line.startswith("*P "):
                     continue
                 fields = line.split()
-                fields[1] = rename(fields[1], own_ports, None)
+                fields[1] = rename(fields[1])
                 conn.append(" ".join(fields))
             lines = {}
             for key in ("*CAP", "*RES"):
@@ -181,7 +193,7 @@ def main():
                     fields = line.split()
                     count = 3 if len(fields) == 4 else 2
                     for position in range(1, count):
-                        fields[position] = rename(fields[position], own_ports, None)
+                        fields[position] = rename(fields[position])
                     lines[key].append(fields)
             if reference in boundary:
                 (net, _), _ = boundary[reference]
