@@ -17,3 +17,8 @@ export PRE_IO_PLACEMENT_TCL = flow/ktex_cmap/pins.tcl
 # placement
 export PLACE_DENSITY = 0.64
 export KTEX_M5_PITCH = 2.7
+
+# Clock tree repair with 10 ps of hold margin. At the common 5 ps the routed
+# cmap kept 2.5 ps of hold at FF by the router's extraction but missed by
+# 0.4 ps in sign-off (lane0_rel_mshr[2] into its channel's release register).
+export HOLD_SLACK_MARGIN = 10
