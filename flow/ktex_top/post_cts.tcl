@@ -3,9 +3,10 @@
 # Port budgets count from the mean clock arrival over every register of the
 # flat design, and nearly all registers sit inside the partitions. Each
 # partition gets one clock buffer in front of its clock pin (about 17 ps at
-# SS), which puts the top's own registers within about 10 ps of that flat
-# mean, so that the top's sign-off and flat timing count from nearly the same
-# edge. Two buffers, as before, left the top's registers 21 ps early.
+# SS). Two buffers left the top's registers 21 ps before the flat mean; with
+# one the tree reaches the partitions in step with each other and the top's
+# registers stay about 22 ps early, inside the 30 ps that port registers are
+# allowed around the mean.
 #
 # The tree reaches the four lanes' pins up to 16 ps apart, and a lane that is
 # clocked early misses on tap_ready, whose path ends at its output clock
