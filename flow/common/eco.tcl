@@ -1,0 +1,29 @@
+# Timing repair on the routed layout, then the filler cells
+#
+# The repair after global routing meets its hold margin on estimated wires,
+# but detailed routing takes a few ps from ends that met it narrowly. The
+# cmap kept 1.9 ps of its 10 ps margin at FF by the router's extraction, and
+# sign-off read about 3 ps less. Here hold and setup are repaired on the
+# extracted wires of the routed layout, each round routed and extracted
+# again, before the filler cells take the free sites.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source flow/common/dont_use.tcl
+set_propagated_clock [all_clocks]
+
+# Sign-off reads hold about 3 ps lower than the router's extraction.
+set rules $::env(RCX_RULES)
+set hold_margin 5
+repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $rules]
+
+extract_parasitics -ext_model_file $rules
+puts "after the repair:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
