@@ -64,6 +64,7 @@ global_place_inputs = flow/$(1)/pins.tcl flow/common/post_global_place.tcl flow/
 place_inputs = flow/common/repair_place.tcl flow/common/report_place.tcl
 cts_inputs = flow/common/cts.mk flow/common/pre_cts.tcl flow/common/post_cts.tcl
 route_inputs = flow/common/route.mk
+eco_inputs = flow/common/eco.tcl
 final_inputs = flow/common/route.mk flow/common/report_final.tcl flow/common/picture.tcl
 views_inputs = flow/common/views.tcl
 
@@ -156,16 +157,28 @@ grt-$(1): $(call orfs_results,$(1))/5_1_grt.odb
 $(BUILD)/$(1)/stamps/route: $(call orfs_results,$(1))/5_1_grt.odb FORCE
 	$$(call content_stamp,$$@,$(BUILD)/$(1)/stamps/grt,)
 
-$(call orfs_results,$(1))/5_route.odb: $(BUILD)/$(1)/stamps/route
-	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(call orfs_results,$(1))/5_2_route.odb: $(BUILD)/$(1)/stamps/route
+	$$(call orfs,$(1)) do-5_2_route
 
 .PHONY: route-$(1)
-route-$(1): $(call orfs_results,$(1))/5_route.odb
+route-$(1): $(call orfs_results,$(1))/5_2_route.odb
+
+# ECO: timing repair on the extracted wires of the routed layout, then the
+# filler cells
+$(BUILD)/$(1)/stamps/eco: $(call orfs_results,$(1))/5_2_route.odb FORCE
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/stamps/route $(eco_inputs),)
+
+$(call orfs_results,$(1))/5_route.odb: $(BUILD)/$(1)/stamps/eco
+	$$(call orfs,$(1)) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
+	$$(call orfs,$(1)) do-5_route do-5_route.sdc
+
+.PHONY: eco-$(1)
+eco-$(1): $(call orfs_results,$(1))/5_route.odb
 
 # Final database, extraction, DEF, routed netlist and GDS. The GDS merge
 # reads the DEF that laypnr writes, since openroad can't read its database.
 $(BUILD)/$(1)/stamps/final: $(call orfs_results,$(1))/5_route.odb FORCE
-	$$(call content_stamp,$$@,$(BUILD)/$(1)/stamps/route $$(call final_inputs,$(1)),)
+	$$(call content_stamp,$$@,$(BUILD)/$(1)/stamps/eco $$(call final_inputs,$(1)),)
 
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/stamps/final
 	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
