@@ -290,8 +290,11 @@ example, a tap output must reach its pin by 888 - 490 - 27 = 371 ps after
 the reference edge. Every budget has a minimum of 0 ps, so an input may
 change at the reference edge itself and an output holds until that edge. The
 constraints drive each input with a ``BUFx2_ASAP7_75t_R`` and load each port
-with 10 fF. No budget moved during closure, except that the top's
-``scan_en`` in shift mode is timed against ``clk_core`` alone.
+with 10 fF. The top's budgets never moved. Closure moved two partition
+budgets, the lanes' ``tap_ready`` (520 to 580 ps) and the cmap's quad inputs
+(385 to 425 ps, least 0 to 10 ps), and the tables give the signed-off
+values. The top's ``scan_en`` in shift mode is timed against ``clk_core``
+alone.
 
 Top level
 ~~~~~~~~~
@@ -345,7 +348,7 @@ Lane ports                       Input (ps) Output (ps) Share of the cycle outsi
 ``pix_valid``, ``pix_data``      577.2                  cmap 45% and channel 20%
 ``pix_ready``                               595.0       channel 17% and cmap 50%
 ``rel_*``                                   532.8       channel 20% and cmap 40%
-``tap_ready``                    520                    490 and 30 of the top's buffer
+``tap_ready``                    580                    490 and 90 of the top's input path
 ``tap_valid``, ``tap_data``                 540         490 and 50 of the top's buffer
 ``rst_core_n``                   355.2                  40%, 60% left for the reset tree
 ``cfg_*``                        444                    half the cycle
@@ -360,7 +363,7 @@ The cmap's budgets stand in ``constraints/ktex_cmap_func.sdc`` and
    :header: Cmap ports, Input (ps), Output (ps), Share of the cycle outside
    :widths: 40, 10, 10, 40
 
-   "``quad_valid``, ``quad_data``", 385, , 355 and 30 of the top's buffer
+   "``quad_valid``, ``quad_data``", "425 (least 10)", , 355 and 70 of the top's input path
    ``quad_ready``, , 405, 355 and 50 of the top's buffer
    "``laneN_pix_valid``, ``laneN_pix_data``", , 488.4, channel 20% and lane 35%
    ``laneN_pix_ready``, 444, , lane 33% and channel 17%
@@ -372,9 +375,13 @@ The cmap's budgets stand in ``constraints/ktex_cmap_func.sdc`` and
    ``evt_*``, , 444, half the cycle
    "``scan_in``, ``scan_out``", 444, 444, half the cycle
 
-The plan allows the top 30 ps of buffer on a quad or tap input. The routed
-top takes 80 to 105 ps at SS from such a port to the partition's pin, which
-the partitions' slack covers in sign-off (run 009).
+The top's input path is the specification's outside driver (a BUFx2 into
+the 10 fF of the die port, 38 ps at SS), the top's port buffer with that slow
+edge (33 to 35 ps) and, on ``tap_ready``, the port-open gate (22 ps). The
+first budgets allowed 30 ps for it on quad and tap inputs, and flat timing
+missed by about 11 ps on both until the budgets above were signed off
+(run 010). The least quad input delay of 10 ps is part of the 25 ps that the
+same path takes at FF.
 
 Ports and handshakes
 --------------------

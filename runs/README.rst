@@ -41,4 +41,10 @@ ImageMagick before they are committed.
    009, ktex_cmap, sign-off PASS, +37.2, 0, +3.9, , 0, 35468, 5454.1, 009_signoff
    009, ktex_top, sign-off PASS, +9.9, 0, +6.8, 4 tracks, 0, 5631, 765.1, 009_signoff
    009, ktex_top, flat timing, -8.1, , -10.8, , , , , 009_signoff
+   010, ktex_top, flat timing (stitched parasitics; layouts of run 009), -11.5, , +5.6, , , , , 010_flat_timing
+   010, ktex_cmap, sign-off FAIL (hold before the ECO stage), , , -0.4, , , , , 010_flat_timing
+   010, ktex_lane, sign-off PASS, +39.3, 0, +12.3, , 0, 10186, 1673.2, 010_flat_timing
+   010, ktex_cmap, sign-off (after the ECO stage; stale views), +43.4, 0, +4.3, , 0, 35884, 5503.1, 010_flat_timing
+   010, ktex_top, sign-off (stale views), +28.8, 0, +6.3, , 0, 5539, 768.0, 010_flat_timing
+   010, ktex_top, flat timing PASS, +11.2, , +6.3, , , , , 010_flat_timing
    011, all, own checks on deliberate faults, , , , , , , , 011_faults

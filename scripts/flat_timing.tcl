@@ -226,7 +226,7 @@ foreach {name clock ends} $port_groups {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell is_macro]} continue
         set offset [expr {[arrival $pin] - $mean($clock)}]
-        if {[llength [get_pins -of_objects $cell -filter "direction == output && is_clock == 1"]]} {
+        if {[string match ICG* [get_property $cell ref_name]]} {
             lappend gates $offset
         } else {
             lappend offsets $offset
@@ -267,6 +267,10 @@ foreach {name needed arguments} $groups {
 }
 close $table
 puts [read [open $out/slack.txt]]
+
+# the worst path of each side, passing or not
+report_checks -path_delay max -fields {slew capacitance} -digits 1 > $out/worst_paths.txt
+report_checks -path_delay min -fields {slew capacitance} -digits 1 >> $out/worst_paths.txt
 
 puts "flat timing of $level ($mode, $corner): [expr {$faults ? {FAIL} : {PASS}}]"
 exit [expr {$faults ? 1 : 0}]

@@ -112,8 +112,8 @@ patch = "tests/cases/faults/fill_valid_no_reset.patch"
 command = "make four-state"
 says = "four-state reset: FAIL"
 
-# Flat timing passes only in shift mode at SS, the rest being open in
-# signoff/pending, so the fault is judged there.
+# The patch cuts the shift clock's period, so the fault is judged in shift
+# mode at SS.
 [[fault]]
 name = "shift_period_cut"
 patch = "tests/cases/faults/shift_period_cut.patch"

@@ -11,10 +11,14 @@ analog team's thermal and droop sensor.
 
 ![Routed top level](runs/ktex_top_routed.png)
 
-**Status: every level signed off (SIGNOFF PASS), flat timing open.** The
-lane, the cmap and the top each pass a whole `signoff run` in both modes
-(run 009). Our own flat timing across the levels misses by up to 10.8 ps
-and stays open, as listed below and in `signoff/pending`.
+**Status: flat timing closed; every level passes alone.** Run 010 closed
+flat timing across the levels in both modes at SS and FF, with stitched
+parasitics, moved partition input budgets, one clock delay stage per
+partition and an ECO stage on the routed partitions. On those layouts the
+lane passes a whole `signoff run`, and the cmap and the top pass every
+check but the comparison with views committed from the layouts before the
+ECO stage; the views have been committed again since. The clean run of
+every level on one commit is still to come.
 
 **RTL freeze** is declared at commit `47acce1`: the RTL in `rtl/` is as
 that commit left it. From here on an RTL change needs a reason from a
@@ -24,23 +28,26 @@ section, and it is a goal of the top's sign-off run.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of run 009, on the layouts that
-the scripts of commit `8d2f167` build, except where a row names another
-source. The run records are in `runs/`.
+Figures come from the sign-off runs and own checks of run 010, on the
+layouts that the scripts of the commit that adds `runs/010_flat_timing.rst`
+build, except where a row names another source. The run records are in
+`runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +24.1, cmap +37.2, top +9.9 ps | run 009, sign-off |
-| Hold at FF, both modes | slack >= 0 | lane +12.9, cmap +3.9, top +6.8 ps | run 009, sign-off |
-| Flat timing across the levels, SS and FF, both modes | slack >= 0 | setup -8.1 ps (func, SS), hold -10.8 ps (func and shift, FF); shift at SS passes | run 009, own flat timing |
-| Throughput | 4.5 Gpixels/s | 4.50 (4,000 pixels per 1,000 cycles) | workload run, all levels |
-| Quad to tap on a hit | at most 15 cycles | 10 on the workload; 15 at most over all runs | bench assertion in every run |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +39.3, cmap +43.4, top +28.8 ps | run 010, sign-off |
+| Hold at FF, both modes | slack >= 0 | lane +12.3, cmap +4.3, top +6.3 ps | run 010, sign-off |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +11.2 ps (SS), hold +6.3 ps (FF); shift: +1287.6 and +22.9 ps (SS), hold +6.3 ps (FF) | run 010, own flat timing |
+| Port registers against the flat mean | within 30 ps | every port group within 18.2 ps at SS and 7.8 ps at FF | run 010, own flat timing |
+| Throughput | 4.5 Gpixels/s | 4.5045 (4,000 pixels per 1,000 cycles) | workload run, top's goals |
+| Quad to tap on a hit | at most 15 cycles | 15, the worst over all runs that time all-hit quads (10 on the workload) | top's goals, run 010 |
 | Outline | near 1.2:1, fixed at RTL freeze | 220.644 x 182.250 um, 1.21:1, 40,212 um2 | plan, Floorplan; top's goals |
-| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 61,887 by sign-off's count over all levels (synthesized: lane 7,826 x 4, cmap 26,976, top 3,673); 82,375 placed with repair buffers and clock trees | run 009; see run 001 |
-| Partition utilization | 56% | placed lane 56.9%, cmap 57.2%; routed 61.9% and 62.8% | own floorplan and utilization checks |
+| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 61,935 synthesized (lane 7,873 x 4, cmap 26,899, top 3,544); 82,167 placed with repair buffers and clock trees | run 010 |
+| Partition utilization | 56% | placed lane 56.7%, cmap 57.2%; routed 61.5% and 63.3% | own floorplan and utilization checks |
 | Channels, sensor halo, pin sides, orientation | at most 10 um, halo free | 0 faults at every level, the top as routed | own floorplan check |
-| SLVT share | at most 35% | lane 3.6%, cmap 7.8%, top 2.0% | own SLVT check |
-| Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | lane 0.40%, cmap 0.33%, top 1.00% (VSS), VDD_SNS 0.37% | run 009, sign-off |
+| SLVT share | at most 35% | lane 3.1%, cmap 11.7%, top 7.4% | own SLVT check |
+| Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | top 1.03% (VSS), 0.83% (VDD), VDD_SNS 0.18% | run 010, sign-off |
+| Power on the workload | | 31.33 mW over all levels | run 010, top's sign-off |
 | SRAM power | 3 mW (256-word), 4 mW (1R1W) | at most 0.205 mW (256-word), 0.214 mW (1R1W) | own SRAM power check on the workload |
 | Scan | every chain shifts | 4 chains a partition, 24 at the top, all pass | own scan shift simulation |
 | Reset from an unknown state | no control output unknown | passes, 3,070 samples | own four-state simulation |
@@ -48,29 +55,18 @@ source. The run records are in `runs/`.
 
 ## Open items
 
-- Flat timing fails at SS in func mode by 8.1 ps (`quad_data[100]` to the
-  cmap's admission register) and 6.8 ps (`tap2_ready` to lane 2's output
-  clock gates), and at FF in both modes by 10.8 ps of hold (`quad_data[325]`
-  to the cmap's skid). It counts each port from the mean clock arrival over
-  every register of the flat design, 23 ps later at SS than the top's own
-  run does, and the cmap's skid registers are clocked 41 ps after that mean
-  at FF. The cause is the skew between the cmap and the rest of the chip
-  at the two corners; run 009 has the detail.
-- The plan allows the top 30 ps of port buffer on inputs. The routed top
-  takes 80 to 105 ps from a quad or tap port to the partition's pin (the
-  port's own load, a buffer and the port-open gate), which the
-  partitions' slack covers in sign-off but not in flat timing.
+- The clean `make signoff` of every level on one commit, and the release
+  run, have not been made yet.
 - Surviving mutants, each looked at by hand: in the cmap, a forced fill
   write that lets a quad in one cycle early and an admission held one
-  cycle late (both change only when `quad_ready` rises, which no rule of
-  the interface fixes), a bank's last-line shortcut turned off and an
-  admission term that never decides (both argued equivalent, not proved);
-  in the lane, an output clock gate that also opens with no data (only
-  `tap_data` while `tap_valid` is 0 changes); at the top, bit 9 of a
-  32-bit event counter's upper half, which no bench run counts up to.
+  cycle late (both change only when `quad_ready` rises), a bank's
+  last-line shortcut turned off and an admission term that never decides
+  (both argued equivalent; an equivalence target exists for the second,
+  `make equiv-mutant-104`, whose result is not yet recorded); in the lane,
+  an output clock gate that also opens with no data; at the top, bit 9 of
+  a 32-bit event counter's upper half, which no bench run counts up to.
 - The DRC deck runs on a sample of windows at every level (36 of 45, 36
-  of 160 and 88 of 437), so a fault outside them is not seen. A second
-  draw was clean at every level too.
+  of 160 and 88 of 437), so a fault outside them is not seen.
 - The lane is smaller than its estimate. Its reweight products are 4 x
   5-bit multiplies, so the whole design is about 62,000 cells, not 112,000.
 - Figures that rest on the SRAMs' typical-only views, and the sensor's
