@@ -7,8 +7,8 @@ cmap partition, the four lane partitions, the top-level logic and the
 analog team's sensor. The chip sees only the pins and supply pins below,
 and what the ports do is in the interface specification.
 
-Figures come from run 009, the sign-off of the layouts that commit
-``8d2f167`` builds, unless a table names another source. Each figure is
+Figures come from run 010, the sign-off of the layouts that the commit of
+its record builds, unless a table names another source. Each figure is
 given once, in a table, so that a later run can replace it in one place.
 
 Outline and orientation
@@ -163,10 +163,10 @@ chip counts its own drop against the same figure.
 ========= ======= ========== ================= =========== ==================
 Rail      Limit   Top level  Worst partition   Block total Left for the chip
 ========= ======= ========== ================= =========== ==================
-VDD       2.5%    0.80%      0.31% (cmap)      1.11%       1.39%
-VSS       2.5%    1.00%      0.40% (lane)      1.40%       1.10%
-VDD_SNS   2.0%    0.37%      no partition      0.37%       1.63% (11.4 mV,
-                                                                 7.6 ohm)
+VDD       2.5%    0.83%      0.34% (cmap)      1.17%       1.33%
+VSS       2.5%    1.03%      0.30% (cmap)      1.33%       1.17%
+VDD_SNS   2.0%    0.18%      no partition      0.18%       1.82% (12.7 mV,
+                                                                 8.5 ohm)
 ========= ======= ========== ================= =========== ==================
 
 The worst ``VDD`` and ``VSS`` points of the top level are over the cmap, and
@@ -184,20 +184,15 @@ Each partition is counted with the figure of its partition run.
 ================================ ========== ===================================
 Part                             Power (mW) Source
 ================================ ========== ===================================
-Each lane (four)                 3.99       lane sign-off, ``power_mw``
-Cmap                             11.02      cmap sign-off, ``power_mw``
-Top-level cells                  2.51       top sign-off, sum of its instances
-                                            less the sensor
+Each lane (four)                 4.06       lane sign-off, ``power_mw``
+Cmap                             11.39      cmap sign-off, ``power_mw``
+Top-level cells                  2.66       the block less the rows above
+                                            and below
 Sensor, on VDD_SNS               1.05       sensor Liberty (leakage)
-Block, as sign-off reports it    31.60      top sign-off, ``power_mw``
-Block, sensor counted once       30.55      sum of the rows above
+Block                            31.33      top sign-off, ``power_mw``
 ================================ ========== ===================================
 
-Note that the top's ``power_mw`` counts the sensor twice, once from its
-Liberty leakage and once from the macro power entry in the sign-off
-configuration of the top, which assumes the Liberty states no power.
-Integration should take the last row, of which all but the sensor's share is
-drawn from ``VDD``.
+All but the sensor's share of the block's figure is drawn from ``VDD``.
 
 Clocks
 ------
@@ -227,21 +222,21 @@ Sign-off reports it for the top-level registers of each clock, with a
 model all ports. The mean of these registers is the reference from which
 the top-level port budgets count.
 
-========== ====== ========= ========= ========= =========
-Clock      Corner Mean (ps) Min (ps)  Max (ps)  Registers
-========== ====== ========= ========= ========= =========
-clk_core   SS     398.0     395.9     399.8     624
-clk_core   FF     238.1     236.0     239.8     624
-clk_fab    SS     172.5     171.0     173.5     331
-clk_fab    FF     89.0      87.5      90.3      331
-clk_sns    SS     181.9     176.8     183.3     71
-clk_sns    FF     96.8      94.9      97.9      71
-========== ====== ========= ========= ========= =========
+========== ====== ========= ====================== =========
+Clock      Corner Mean (ps) Port registers, largest  Registers
+                            offset from mean (ps)
+========== ====== ========= ====================== =========
+clk_core   SS     387.3     2.1                    624
+clk_core   FF     233.1     1.8                    624
+clk_fab    SS     172.1     2.0                    331
+clk_fab    FF     89.0      1.9                    331
+clk_sns    SS     179.9     3.2                    71
+clk_sns    FF     95.3      0.7                    71
+========== ====== ========= ====================== =========
 
 The means are the ``clock_arrival_*_func_*`` figures of the top's sign-off
-report, and the minimum and maximum are over the clock sinks that its SS
-and FF timing runs list. The seven falling-edge registers of ``clk_sns``
-count from the falling edge.
+report (run 010), and the offsets come from its port skew items. The seven
+falling-edge registers of ``clk_sns`` count from the falling edge.
 
 The chip's tree must balance to registers, not to pins. It must bring each
 clock to the pin of the block early by the mean above, so that the reference
@@ -254,30 +249,29 @@ The insertion delay is much shorter at FF than at SS, so a chip tree whose
 own delay scales differently between the corners moves the edge, and that
 move comes out of the port budgets.
 
-The partitions' registers are clocked later than the reference at both
-corners. Their spread was computed with the partitions' routed netlists and
-sign-off's parasitics in one flat session (``make clock-insertion``, which
-runs ``scripts/clock_insertion.tcl`` with the constraints' clocks, drive and
-load and no derate). That session puts the top-level registers 8.7 ps (SS)
-and 4.2 ps (FF) later than sign-off does, so only the offsets from the
-top-level mean of the same session are given.
+Inside the partitions the registers are clocked later than the top's own.
+Flat timing (``make flat-timing``) reads every level's routed netlist with
+sign-off's parasitics joined into one file, and reports each level's
+registers and each port group's registers against the mean over every
+register of the flat design (``clock_arrival.txt``). That flat mean is
+403.4 ps at SS and 239.0 ps at FF for ``clk_core``.
 
 =================== ====== =========== ================ =========== ================
 Registers           Pins   SS mean     SS range         FF mean     FF range
 =================== ====== =========== ================ =========== ================
-cmap                6,892  +24.5       +10.0 to +49.9   +14.5       +0.5 to +27.5
-lane 0              2,624  +29.9       +18.0 to +40.3   +12.5       +8.1 to +17.6
-lane 1              2,624  +31.3       +19.4 to +41.7   +13.9       +9.5 to +19.0
-lane 2              2,624  +13.5       +1.6 to +23.9    +1.8        -2.6 to +6.9
-lane 3              2,624  +14.6       +2.7 to +25.0    +2.9        -1.5 to +8.0
-all of clk_core     18,012 +22.4       -2.4 to +49.9    +10.1       -2.6 to +27.5
+top                 624    -16.0       -18.3 to -14.1   -6.0        -7.8 to -4.4
+cmap                6,892  +1.5        -11.1 to +23.8   +1.0        -11.5 to +15.2
+lane 0              2,624  -0.8        -4.8 to +3.2     -0.8        -4.6 to +5.5
+lane 1              2,624  +0.7        -3.3 to +4.7     +0.7        -3.1 to +7.0
+lane 2              2,624  -0.6        -4.6 to +3.4     -1.0        -4.8 to +5.3
+lane 3              2,624  +0.5        -3.6 to +4.5     +0.0        -3.8 to +6.3
 =================== ====== =========== ================ =========== ================
 
-Offsets are in ps from the mean of the top-level ``clk_core`` registers, and
-the pins include the SRAMs' clock pins. The partitions' budgets count from
-their means and sign-off of the top sees the partitions through their views,
-so sign-off passes. The project's flat timing, which counts each port from
-the mean over all these registers, misses by up to 10.8 ps (run 009).
+Offsets are in ps from the flat mean of ``clk_core`` (run 010), without the
+SRAMs' clock pins. Every port group's registers lie within 18.2 ps of it at
+SS and 7.8 ps at FF. The partitions' budgets count from their own means and
+sign-off of the top sees the partitions through their views, while flat
+timing counts every port from the flat mean. Both pass.
 
 Port budgets
 ------------
