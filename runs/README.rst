@@ -48,3 +48,7 @@ ImageMagick before they are committed.
    010, ktex_top, sign-off (stale views), +28.8, 0, +6.3, , 0, 5539, 768.0, 010_flat_timing
    010, ktex_top, flat timing PASS, +11.2, , +6.3, , , , , 010_flat_timing
    011, all, own checks on deliberate faults, , , , , , , , 011_faults
+   013, ktex_lane, clean sign-off PASS, +39.3, 0, +12.3, , 0, 10186, 1673.2, 013_clean_signoff
+   013, ktex_cmap, clean sign-off PASS, +43.4, 0, +4.3, , 0, 35884, 5503.1, 013_clean_signoff
+   013, ktex_top, clean sign-off PASS, +28.8, 0, +6.3, , 0, 5539, 768.0, 013_clean_signoff
+   013, ktex_top, flat timing PASS (clean run), +11.2, , +6.3, , , , , 013_clean_signoff

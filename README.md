@@ -11,14 +11,12 @@ analog team's thermal and droop sensor.
 
 ![Routed top level](runs/ktex_top_routed.png)
 
-**Status: flat timing closed; every level passes alone.** Run 010 closed
-flat timing across the levels in both modes at SS and FF, with stitched
-parasitics, moved partition input budgets, one clock delay stage per
-partition and an ECO stage on the routed partitions. On those layouts the
-lane passes a whole `signoff run`, and the cmap and the top pass every
-check but the comparison with views committed from the layouts before the
-ECO stage; the views have been committed again since. The clean run of
-every level on one commit is still to come.
+**Status: every level signed off (SIGNOFF PASS), flat timing closed.** A
+clean checkout of commit `606029d` ran `make signoff` (run 013): the lane,
+the cmap and the top each pass a whole `signoff run` in both modes, and
+every own check passes, flat timing across the levels in both modes at SS
+and FF included. The release run (`signoff run --release`) has not been
+made, so release 1.0 is not tagged.
 
 **RTL freeze** is declared at commit `47acce1`: the RTL in `rtl/` is as
 that commit left it. From here on an RTL change needs a reason from a
@@ -28,45 +26,47 @@ section, and it is a goal of the top's sign-off run.
 
 ## Targets and results
 
-Figures come from the sign-off runs and own checks of run 010, on the
-layouts that the scripts of the commit that adds `runs/010_flat_timing.rst`
-build, except where a row names another source. The run records are in
+Figures come from the clean `make signoff` of run 013, on the layouts that
+the scripts of commit `606029d` build (the same figures as run 010), except
+where a row names another source. The run records are in
 `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +39.3, cmap +43.4, top +28.8 ps | run 010, sign-off |
-| Hold at FF, both modes | slack >= 0 | lane +12.3, cmap +4.3, top +6.3 ps | run 010, sign-off |
-| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +11.2 ps (SS), hold +6.3 ps (FF); shift: +1287.6 and +22.9 ps (SS), hold +6.3 ps (FF) | run 010, own flat timing |
-| Port registers against the flat mean | within 30 ps | every port group within 18.2 ps at SS and 7.8 ps at FF | run 010, own flat timing |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +39.3, cmap +43.4, top +28.8 ps | run 013, sign-off |
+| Hold at FF, both modes | slack >= 0 | lane +12.3, cmap +4.3, top +6.3 ps | run 013, sign-off |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +11.2 ps (SS), hold +6.3 ps (FF); shift: +1287.6 and +22.9 ps (SS), hold +6.3 ps (FF) | run 013, own flat timing |
+| Port registers against the flat mean | within 30 ps | every port group within 18.2 ps at SS and 7.8 ps at FF | run 013, own flat timing |
 | Throughput | 4.5 Gpixels/s | 4.5045 (4,000 pixels per 1,000 cycles) | workload run, top's goals |
-| Quad to tap on a hit | at most 15 cycles | 15, the worst over all runs that time all-hit quads (10 on the workload) | top's goals, run 010 |
+| Quad to tap on a hit | at most 15 cycles | 15, the worst over all runs that time all-hit quads (10 on the workload) | top's goals, run 013 |
 | Outline | near 1.2:1, fixed at RTL freeze | 220.644 x 182.250 um, 1.21:1, 40,212 um2 | plan, Floorplan; top's goals |
-| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 61,935 synthesized (lane 7,873 x 4, cmap 26,899, top 3,544); 82,167 placed with repair buffers and clock trees | run 010 |
+| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 61,935 synthesized (lane 7,873 x 4, cmap 26,899, top 3,544); 82,167 placed with repair buffers and clock trees | run 013 |
 | Partition utilization | 56% | placed lane 56.7%, cmap 57.2%; routed 61.5% and 63.3% | own floorplan and utilization checks |
 | Channels, sensor halo, pin sides, orientation | at most 10 um, halo free | 0 faults at every level, the top as routed | own floorplan check |
 | SLVT share | at most 35% | lane 3.1%, cmap 11.7%, top 7.4% | own SLVT check |
-| Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | top 1.03% (VSS), 0.83% (VDD), VDD_SNS 0.18% | run 010, sign-off |
-| Power on the workload | | 31.33 mW over all levels | run 010, top's sign-off |
+| Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | lane 0.31%, cmap 0.34%, top 1.03% (VSS) and 0.83% (VDD), VDD_SNS 0.18% | run 013, sign-off |
+| Power on the workload | | 31.33 mW over all levels | run 013, top's sign-off |
 | SRAM power | 3 mW (256-word), 4 mW (1R1W) | at most 0.205 mW (256-word), 0.214 mW (1R1W) | own SRAM power check on the workload |
 | Scan | every chain shifts | 4 chains a partition, 24 at the top, all pass | own scan shift simulation |
 | Reset from an unknown state | no control output unknown | passes, 3,070 samples | own four-state simulation |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; lane 30/30 and 19/20, cmap 29/30 and 17/20, top 30/30 and 19/20 | run 009, sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; lane 30/30 and 19/20, cmap 29/30 and 18/20, top 30/30 and 19/20 | run 013, sign-off |
 
 ## Open items
 
-- The clean `make signoff` of every level on one commit, and the release
-  run, have not been made yet.
-- Surviving mutants, each looked at by hand: in the cmap, a forced fill
-  write that lets a quad in one cycle early and an admission held one
-  cycle late (both change only when `quad_ready` rises), a bank's
-  last-line shortcut turned off and an admission term that never decides
-  (both argued equivalent; an equivalence target exists for the second,
-  `make equiv-mutant-104`, whose result is not yet recorded); in the lane,
-  an output clock gate that also opens with no data; at the top, bit 9 of
-  a 32-bit event counter's upper half, which no bench run counts up to.
+- Release 1.0: `signoff run --release` has not been run at any level, so
+  the deliberate faults that need a layout were last seen caught on run
+  009's layouts (run 011), and no commit is tagged `v1.0`. `make handoff`
+  ran on the clean checkout of run 013 and wrote every level's files.
+- Five mutants survive: in the cmap, 10 (the skid's `head_within` term),
+  100 (a bank's last-line valid held at 0, argued equivalent, not proved)
+  and 104 (an admission term held at 1; `make equiv-mutant-104` exists,
+  its result is not recorded); in the lane, 96 (an output clock gate that
+  also opens with no data); at the top, 91 (bit 9 of a 32-bit counter's
+  upper half, which no bench run counts up to).
 - The DRC deck runs on a sample of windows at every level (36 of 45, 36
-  of 160 and 88 of 437), so a fault outside them is not seen.
+  of 160 and 88 of 437 a draw). Besides each run's own draw, seeds 3 to 5
+  (lane), 3 and 4 (cmap) and 3 (top) were clean on the same layouts; how
+  many distinct windows they cover together was not counted.
 - The lane is smaller than its estimate. Its reweight products are 4 x
   5-bit multiplies, so the whole design is about 62,000 cells, not 112,000.
 - Figures that rest on the SRAMs' typical-only views, and the sensor's
