@@ -66,6 +66,22 @@ together was not counted, because the window files of the deck all keep
 the die's extent and their places were not read. Windows outside every
 draw have not been run.
 
-Not run: ``signoff run --release`` at any level, so the deliberate faults
-marked for a release were not planted in this run (run 011 ran them on run
-009's layouts).
+Release runs
+------------
+
+In the same checkout, ``signoff run signoff/ktex_lane.toml --release``
+passed, with both of its deliberate faults caught::
+
+  PASS  faults       2 of 2 items passed, 18 s
+  SIGNOFF PASS ktex_lane: 30 passed; not applicable: frozen, antenna, levels, goals
+
+The cmap's release run, started beside it, failed its faults check::
+
+  ERROR faults       1 of 2 items passed, 7 s
+        error sram_power_raised: the command fails without the fault
+
+The SRAM power check reads the power reports of both partitions' sign-off
+folders, and the lane's run had emptied its folder when it started, so the
+check failed on the clean copy too. Release runs must go one at a time,
+partitions first. The cmap's release run was started again alone; the top's
+release run has not been made, and no commit is tagged ``v1.0``.

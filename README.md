@@ -53,9 +53,11 @@ where a row names another source. The run records are in
 
 ## Open items
 
-- Release 1.0: `signoff run --release` has not been run at any level, so
-  the deliberate faults that need a layout were last seen caught on run
-  009's layouts (run 011), and no commit is tagged `v1.0`. `make handoff`
+- Release 1.0: `signoff run --release` passed for the lane (both faults
+  caught, run 013); the cmap's release run failed its faults check because
+  it ran beside the lane's, which emptied the folder that the SRAM power
+  check reads, and the top's release run has not been made. No commit is
+  tagged `v1.0`. `make handoff`
   ran on the clean checkout of run 013 and wrote every level's files.
 - Five mutants survive: in the cmap, 10 (the skid's `head_within` term),
   100 (a bank's last-line valid held at 0, argued equivalent, not proved)
