@@ -80,8 +80,11 @@ The cmap's release run, started beside it, failed its faults check::
   ERROR faults       1 of 2 items passed, 7 s
         error sram_power_raised: the command fails without the fault
 
-The SRAM power check reads the power reports of both partitions' sign-off
-folders, and the lane's run had emptied its folder when it started, so the
-check failed on the clean copy too. Release runs must go one at a time,
-partitions first. The cmap's release run was started again alone; the top's
-release run has not been made, and no commit is tagged ``v1.0``.
+The SRAM power fault's clean run in sign-off's copy found neither
+partition's power report (``build/signoff/ktex_lane/power/instances.tsv``
+and the cmap's own are reported missing there), so the check failed before
+the fault was planted. Run again alone, the cmap's release run failed the
+same way, so running beside the lane was not the cause: the fault entry's
+``needs`` files do not reach the copy in a release run. That entry must be
+mended before the cmap can pass a release run. The top's release run has
+not been made, and no commit is tagged ``v1.0``.

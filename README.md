@@ -54,9 +54,9 @@ where a row names another source. The run records are in
 ## Open items
 
 - Release 1.0: `signoff run --release` passed for the lane (both faults
-  caught, run 013); the cmap's release run failed its faults check because
-  it ran beside the lane's, which emptied the folder that the SRAM power
-  check reads, and the top's release run has not been made. No commit is
+  caught, run 013); the cmap's release run failed twice in its faults check,
+  because the SRAM power fault's clean run finds no power report in
+  sign-off's copy; the top's release run has not been made. No commit is
   tagged `v1.0`. `make handoff`
   ran on the clean checkout of run 013 and wrote every level's files.
 - Five mutants survive: in the cmap, 10 (the skid's `head_within` term),
