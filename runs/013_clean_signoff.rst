@@ -59,7 +59,7 @@ DRC draws
 
 Beside the default draw of this run, further draws ran on the same layouts
 (``signoff run ... --only drc --seed N``, each with its own ``--out``):
-seeds 3, 4 and 5 on the lane, 3 and 4 on the cmap and 3 at the top. All
+seeds 3, 4 and 5 on the lane, 3 and 4 on the cmap and 3 and 4 at the top. All
 were clean. Each draw covers 36 of 45 windows in the lane, 36 of 160 in the
 cmap and 88 of 437 at the top. How many distinct windows the draws cover
 together was not counted, because the window files of the deck all keep

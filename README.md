@@ -67,7 +67,7 @@ where a row names another source. The run records are in
   upper half, which no bench run counts up to).
 - The DRC deck runs on a sample of windows at every level (36 of 45, 36
   of 160 and 88 of 437 a draw). Besides each run's own draw, seeds 3 to 5
-  (lane), 3 and 4 (cmap) and 3 (top) were clean on the same layouts; how
+  (lane), 3 and 4 (cmap) and 3 and 4 (top) were clean on the same layouts; how
   many distinct windows they cover together was not counted.
 - The lane is smaller than its estimate. Its reweight products are 4 x
   5-bit multiplies, so the whole design is about 62,000 cells, not 112,000.
