@@ -69,6 +69,10 @@ where a row names another source. The run records are in
   of 160 and 88 of 437 a draw). Besides each run's own draw, seeds 3 to 5
   (lane), 3 and 4 (cmap) and 3 and 4 (top) were clean on the same layouts; how
   many distinct windows they cover together was not counted.
+- The quad-to-tap hit latency bound of 15 cycles holds in the signed-off
+  bench runs, but with simulator seeds outside them it is missed: the mixed
+  run with `+seed=6` and `+seed=7` (19 and 16 cycles) and the backpressure
+  run with `+seed=8` (18 cycles). The cause has not been found.
 - The lane is smaller than its estimate. Its reweight products are 4 x
   5-bit multiplies, so the whole design is about 62,000 cells, not 112,000.
 - Figures that rest on the SRAMs' typical-only views, and the sensor's
