@@ -212,6 +212,38 @@ three new lines accepted at edge a leaves 3 after edge a+1, so
 ``quad_ready`` is 0. Its hit returns a reservation at edge a+2, which makes
 the count 4, and ``quad_ready`` is 1 after that edge.
 
+Decode backlog
+~~~~~~~~~~~~~~
+
+The cmap holds at most two accepted quads that have not finished decode and
+decodes the older one, the head, from the cycle after its acceptance. A quad
+needs as many decode cycles as the largest number of its distinct lines in
+one bank. Admission counts the head's cycles down by one in every decode
+cycle except one with a forced fill write, whether or not that write takes a
+bank the head needs. The head leaves as soon as its last lookup issues, so
+the count can stay above the cycles really left.
+
+Fill responses reach the cmap through a two-entry buffer at the top. A
+response taken at the port at edge e passes to the cmap at the first later
+edge at which it is the oldest in the buffer and no response waited in the
+cmap during the cycle before. It waits in the cmap from the next cycle until
+its write, and every cycle in which the head still has a lookup for its bank
+counts as a cycle waited. Its write is forced once it has waited 4 cycles
+(see Fill requests and responses).
+
+Let B be the count after a cycle: the head's remaining count less that
+cycle, plus the cycles of the second quad, or 0 when no quad is held. A
+response that has waited 2 or 3 cycles is at risk, because its forced write
+can fall in either of the next two cycles. ``quad_ready`` is 0 after edge e
+whenever B of the cycle before e is above a limit of 2, less 1 if a quad is
+accepted at e and less 1 if a response is at risk in that cycle. The quad
+accepted at e is not part of B. This holds under any traffic.
+
+For example, a quad with three lines in bank 1 accepted at edge a gives
+B = 2 in its first decode cycle and B = 1 in its second. If a response for
+bank 1 has waited 2 cycles when that second cycle begins and another quad is
+accepted at edge a+2, the limit is 0, so ``quad_ready`` is 0 after edge a+2.
+
 Clamp-map cache
 ---------------
 

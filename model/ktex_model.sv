@@ -663,6 +663,175 @@ package ktex_model;
     endfunction
   endclass
 
+  // Decode backlog of the two quads that the cmap holds, and the fill
+  // response that waits for its bank (interface specification, Decode
+  // backlog). quad_ready must be 0 after every edge at which the backlog is
+  // above its limit. Responses reach the cmap through the top's two-entry
+  // buffer, which the cmap empties one response at a time while none waits
+  // for its bank.
+  class decode_entry;
+    bit [LINE_ADDR_BITS-1:0] lines[LANES];
+    bit [1:0] banks[LANES];
+    bit [LANES-1:0] pending;
+    int depth;
+
+    function new(bit [QUAD_BITS-1:0] data);
+      int per_bank[BANKS];
+      bit [LINE_ADDR_BITS-1:0] seen[$];
+      per_bank = '{0, 0, 0, 0};
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit repeated;
+        lines[lane] = line_of(data[lane * PIXEL_BITS + PX_REGION_LSB +: 32]);
+        banks[lane] = bank_of(lines[lane]);
+        repeated = 0;
+        foreach (seen[i])
+          if (seen[i] == lines[lane])
+            repeated = 1;
+        if (!repeated) begin
+          seen.push_back(lines[lane]);
+          per_bank[banks[lane]]++;
+        end
+      end
+      pending = '1;
+      depth = 1;
+      foreach (per_bank[b])
+        if (per_bank[b] > depth)
+          depth = per_bank[b];
+    endfunction
+  endclass
+
+  class decode_shadow;
+    bit active;
+    decode_entry entries[$];
+    bit head_fresh;
+    int head_left;
+    bit [1:0] buffered[$];
+    bit held;
+    int waited;
+    bit [1:0] held_bank;
+    bit limit_known;
+    bit within_limit;
+    int backlog_before;
+    longint edges_checked;
+    longint edges_over;
+
+    function new();
+      active = 0;
+      edges_checked = 0;
+      edges_over = 0;
+    endfunction
+
+    // from a quiet core: no quad held and no fill response waiting
+    function void start();
+      active = 1;
+      entries = {};
+      buffered = {};
+      held = 0;
+      waited = 0;
+      limit_known = 0;
+    endfunction
+
+    function void stop();
+      active = 0;
+      limit_known = 0;
+    endfunction
+
+    // One clk_core edge. ready is the value that the last edge set, accepted
+    // whether this edge takes a quad, response_taken whether the port takes a
+    // fill response for a line of response_bank.
+    function void edge_seen(bit ready, bit accepted, bit [QUAD_BITS-1:0] data, bit response_taken,
+                            bit [1:0] response_bank, longint now);
+      bit [BANKS-1:0] needed;
+      bit forced;
+      bit write_go;
+      bit take;
+      bit risk;
+      bit head_done;
+      int left_next;
+      int backlog;
+      int limit;
+      bit [LANES-1:0] issued;
+
+      if (!active)
+        return;
+      if (limit_known) begin
+        edges_checked++;
+        if (ready && !within_limit)
+          fail($sformatf("quad_ready 1 at cycle %0d after a decode backlog of %0d cycles, above its limit", now,
+                         backlog_before));
+      end
+
+      // the cycle that ends at this edge
+      needed = '0;
+      if (entries.size() > 0)
+        for (int lane = 0; lane < LANES; lane++)
+          if (entries[0].pending[lane])
+            needed[entries[0].banks[lane]] = 1;
+      forced = held && waited == 4;
+      write_go = held && (forced || !needed[held_bank]);
+      risk = held && (waited == 2 || waited == 3);
+
+      issued = '0;
+      head_done = 0;
+      left_next = 0;
+      if (entries.size() > 0) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          int leader;
+          if (!needed[bank] || (forced && held_bank == 2'(bank)))
+            continue;
+          leader = -1;
+          for (int lane = LANES - 1; lane >= 0; lane--)
+            if (entries[0].pending[lane] && entries[0].banks[lane] == 2'(bank))
+              leader = lane;
+          for (int lane = 0; lane < LANES; lane++)
+            if (entries[0].pending[lane] && entries[0].lines[lane] == entries[0].lines[leader])
+              issued[lane] = 1;
+        end
+        head_done = (entries[0].pending & ~issued) == '0;
+        left_next = (head_fresh ? entries[0].depth : head_left) - (forced ? 0 : 1);
+      end
+      backlog = entries.size() == 0 ? 0 : left_next + (entries.size() > 1 ? entries[1].depth : 0);
+      limit = 2 - int'(accepted) - int'(risk);
+      within_limit = backlog <= limit;
+      backlog_before = backlog;
+      limit_known = 1;
+      if (!within_limit)
+        edges_over++;
+
+      // registers at the edge
+      take = buffered.size() > 0 && !held;
+      if (take) begin
+        held = 1;
+        waited = 0;
+        held_bank = buffered.pop_front();
+      end else if (held && !write_go)
+        waited++;
+      else
+        held = 0;
+      if (response_taken)
+        buffered.push_back(response_bank);
+      if (entries.size() > 0) begin
+        if (head_done) begin
+          void'(entries.pop_front());
+          head_fresh = 1;
+        end else begin
+          entries[0].pending &= ~issued;
+          head_left = left_next;
+          head_fresh = 0;
+        end
+      end
+      if (accepted) begin
+        decode_entry entry;
+        if (entries.size() == 2)
+          fail($sformatf("quad accepted at cycle %0d while the cmap holds two undecoded quads", now));
+        entry = new(data);
+        if (entries.size() == 0)
+          head_fresh = 1;
+        entries.push_back(entry);
+      end
+    endfunction
+  endclass
+
   // The scoreboard keeps, per lane, the pixels waiting for their first issue
   // and for their resolution, and the issues in progress.
   class quad_record;
@@ -702,6 +871,7 @@ package ktex_model;
   class scoreboard;
     cache_shadow cache;
     admission_shadow admission;
+    decode_shadow decode;
     config_t cfg;
     pixel_record waiting_first[LANES][$];
     pixel_record unresolved[LANES][$];
@@ -734,6 +904,7 @@ package ktex_model;
     function new();
       cache = new();
       admission = new();
+      decode = new();
       cfg = ctrl_config(32'h41);
       ready_since = 0;
       last_beat = 0;
@@ -757,6 +928,7 @@ package ktex_model;
       end
       cache.clear(now);
       admission.stop();
+      decode.stop();
       port_known = '{0, 0, 0, 0};
       quads = 0;
       replays = 0;

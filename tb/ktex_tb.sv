@@ -292,6 +292,7 @@ module ktex_tb;
     bit quad_taken;
     bit request_taken;
     bit response_taken;
+    bit [1:0] response_bank;
 
     now = core_cycle;
     core_cycle = core_cycle + 1;
@@ -304,6 +305,7 @@ module ktex_tb;
       core_run_edges = 0;
       board.port_known = '{0, 0, 0, 0};
       board.admission.stop();
+      board.decode.stop();
       tap_waiting = '0;
       request_waiting = 1'b0;
     end else if (!rst_core_n) begin
@@ -352,6 +354,9 @@ module ktex_tb;
           ready_lows++;
         board.admission.edge_seen(quad_ready === 1'b1, quad_taken, quad_data,
                                   response_taken || tap_ready != '1 || board.crowded(), board.cache, now);
+        response_bank = board.cache.pending() > 0 ? bank_of(board.cache.fills[board.cache.next_response].line) : 2'd0;
+        board.decode.edge_seen(quad_ready === 1'b1, quad_taken, quad_data, response_taken && board.cache.pending() > 0,
+                               response_bank, now);
         if (quad_taken) begin
           board.accept_quad(quad_data, now);
           last_accept = now;
@@ -635,6 +640,7 @@ module ktex_tb;
       if (quiet_for >= 64) begin
         board.cache.quiet(core_cycle);
         board.admission.start();
+        board.decode.start();
         return;
       end
     end
@@ -1261,6 +1267,9 @@ module ktex_tb;
       end
     end
 
+    for (int round = 0; round < BANKS; round++)
+      steal_under_decode(2'(round));
+
     // all-hit quads with two-, three- and four-way conflicts in any bank,
     // some with 4:1 pixels, back to back
     bank_lines = {};
@@ -1276,6 +1285,64 @@ module ktex_tb;
     wait_sent();
     wait_quiet();
     check_counters();
+  endtask
+
+  // Fill responses of one bank wait behind heads that need it: a quad with
+  // one line there, then one with three, then two quads of one line a bank.
+  // A forced write can then fall while the three-line quad still decodes and
+  // the next quad is already taken, where quad_ready must follow the decode
+  // backlog limit.
+  task automatic steal_under_decode(bit [1:0] bank);
+    bit [LINE_ADDR_BITS-1:0] bank_lines[$];
+    bit [LINE_ADDR_BITS-1:0] other_lines[BANKS][$];
+    bit [LINE_ADDR_BITS-1:0] warm_lines[$];
+
+    for (int i = 0; i < 8; i++)
+      bank_lines.push_back(fresh_line_at(bank, 8'(8'h30 + i)));
+    warm_lines = bank_lines;
+    for (int other = 0; other < BANKS; other++)
+      if (2'(other) != bank)
+        for (int i = 0; i < 4; i++) begin
+          other_lines[other].push_back(fresh_line_at(2'(other), 8'(8'h30 + i)));
+          warm_lines.push_back(other_lines[other][i]);
+        end
+    warm(warm_lines);
+
+    for (int burst = 0; burst < 12; burst++) begin
+      fill_credit = 0;
+      fill_latency_min = 0;
+      fill_latency_max = 0;
+      for (int q = 0; q < 2; q++) begin
+        bit [LINE_ADDR_BITS-1:0] lines[LANES];
+        for (int lane = 0; lane < LANES; lane++)
+          lines[lane] = lane == 0 ? fresh_line_at(bank, 8'(8'hb0 + 2 * random_range(0, 31) + q))
+                                  : pick(other_lines[(int'(bank) + lane) % BANKS]);
+        send_lines(lines);
+      end
+      wait_sent();
+      core_cycles(30);
+
+      for (int group = 0; group < 10; group++) begin
+        bit [LINE_ADDR_BITS-1:0] lines[LANES];
+        int first;
+        for (int lane = 0; lane < LANES; lane++)
+          lines[lane] = lane == 0 ? pick(bank_lines) : pick(other_lines[(int'(bank) + lane) % BANKS]);
+        send_lines(lines);
+        first = random_range(0, 5);
+        for (int lane = 0; lane < LANES; lane++)
+          lines[lane] = lane < 3 ? bank_lines[first + lane] : pick(other_lines[(int'(bank) + 1) % BANKS]);
+        send_lines(lines);
+        repeat (2) begin
+          for (int lane = 0; lane < LANES; lane++)
+            lines[lane] = lane == 0 ? pick(bank_lines) : pick(other_lines[(int'(bank) + lane) % BANKS]);
+          send_lines(lines);
+        end
+      end
+      core_cycles(burst % 6);
+      fill_credit = -1;
+      wait_sent();
+      wait_quiet();
+    end
   endtask
 
   // back-to-back 16:1 pixels in every lane, with misses
@@ -2129,6 +2196,8 @@ module ktex_tb;
              board.beats_checked, board.hits_required, board.misses_required, requests_seen.size());
     $display("ktex_tb: quad_ready predicted from the MSHR count in %0d cycles, with %0d rises",
              board.admission.edges_checked, board.admission.ready_rises_checked);
+    $display("ktex_tb: quad_ready held to the decode backlog in %0d cycles, %0d of them over the limit",
+             board.decode.edges_checked, board.decode.edges_over);
     $display("FIGURE cycles %0d", core_cycle);
 
     // worst hit latency of every run that timed an all-hit quad
