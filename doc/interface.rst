@@ -104,7 +104,8 @@ cycle with another pixel's.
 
 While ``tapN_valid`` is 0, ``tapN_data`` keeps the value it had at the
 previous edge, which is the last beat the port offered. After a core reset
-it keeps whatever value it has when the ports open, until the first beat.
+it keeps the value it has at the edge at which the lanes leave reset (see
+Resets) until the first beat. That value itself is not defined.
 
 Tap generation
 --------------
@@ -478,9 +479,10 @@ the core; ``hreadyout`` for the fabric) are driven to 0 from registers, and
 only after that does the domain's logic enter reset. So no port takes a
 transfer while the logic behind it is in reset, and every port output
 changes only after a clock edge. On release, the logic leaves reset first and
-the ports open after it. The core ports open at the fourth rising edge of
-``clk_core`` after ``rst_core_n`` rises. A transfer accepted before the ports closed is lost
-with the rest of the domain's state.
+the ports open after it. The cmap and lanes leave reset at the third rising
+edge of ``clk_core`` after ``rst_core_n`` rises, and the core ports open at
+the fourth. A transfer accepted before the ports closed is lost with the rest
+of the domain's state.
 
 ================ ================================================================
 Reset alone      What it does

@@ -29,8 +29,9 @@ module ktex_tb;
 
   localparam real RESET_MIN_NS = 40.0;
 
-  // The core ports open at this clk_core edge after rst_core_n rises.
-  localparam int PORT_OPEN_EDGE = 4;
+  // The cmap and lanes leave reset at this clk_core edge after rst_core_n
+  // rises, one edge before the core ports open. Tap data holds from here.
+  localparam int CORE_RUN_EDGE = 3;
 
   // Time the bench allows a register write to reach the core or the sensor
   localparam int SETTLE_FAB_CYCLES = 100;
@@ -330,9 +331,9 @@ module ktex_tb;
       core_reset_edges = 0;
       core_run_edges++;
       if (core_judged) begin
-        // Outputs seen here were set at the last edge, so the port's first
-        // open state shows one edge after the one that opens it.
-        if (core_run_edges > PORT_OPEN_EDGE)
+        // Outputs seen here were set at the last edge, so the state from the
+        // edge at which the lanes leave reset shows one edge later.
+        if (core_run_edges > CORE_RUN_EDGE)
           for (int lane = 0; lane < LANES; lane++)
             board.tap_port(lane, tap_valid[lane] === 1'b1, tap_data[lane], now);
 
