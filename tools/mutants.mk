@@ -3,7 +3,7 @@
 # (eqcheck). The copy comes from tests/cases/cmap_mutant.sh. Only exit 0 of
 # eqcheck is a proof; 1 is a difference and 2 no answer.
 
-MUTANT_PROOFS := 104
+MUTANT_PROOFS := 100 104
 MUTANT_THREADS ?= 4
 MUTANT_DIR = $(realpath $(BUILD))/mutant_proofs
 CMAP_LIBS := $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
