@@ -42,3 +42,4 @@ ImageMagick before they are committed.
    009, ktex_top, sign-off PASS, +9.9, 0, +6.8, 4 tracks, 0, 5631, 765.1, 009_signoff
    009, ktex_top, flat timing, -8.1, , -10.8, , , , , 009_signoff
    011, all, own checks on deliberate faults, , , , , , , , 011_faults
+   012, all, mutants check (source), , , , , , , , 012_mutants
