@@ -44,7 +44,7 @@ source. The run records are in `runs/`.
 | SRAM power | 3 mW (256-word), 4 mW (1R1W) | at most 0.205 mW (256-word), 0.214 mW (1R1W) | own SRAM power check on the workload |
 | Scan | every chain shifts | 4 chains a partition, 24 at the top, all pass | own scan shift simulation |
 | Reset from an unknown state | no control output unknown | passes, 3,070 samples | own four-state simulation |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; lane 30/30 and 19/20, cmap 29/30 and 17/20, top 30/30 and 19/20 | run 009, sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; lane 30/30 and 20/20, cmap 30/30 and 18/20, top 30/30 and 19/20 | run 012, mutants check alone |
 
 ## Open items
 
@@ -60,14 +60,14 @@ source. The run records are in `runs/`.
   takes 80 to 105 ps from a quad or tap port to the partition's pin (the
   port's own load, a buffer and the port-open gate), which the
   partitions' slack covers in sign-off but not in flat timing.
-- Surviving mutants, each looked at by hand: in the cmap, a forced fill
-  write that lets a quad in one cycle early and an admission held one
-  cycle late (both change only when `quad_ready` rises, which no rule of
-  the interface fixes), a bank's last-line shortcut turned off and an
-  admission term that never decides (both argued equivalent, not proved);
-  in the lane, an output clock gate that also opens with no data (only
-  `tap_data` while `tap_valid` is 0 changes); at the top, bit 9 of a
-  32-bit event counter's upper half, which no bench run counts up to.
+- Surviving mutants (run 012): in the cmap, a bank's last-line shortcut
+  turned off and an admission term that never decides, both argued
+  equivalent, with proofs that did not pass (a difference at the SRAM's
+  enable, and no answer); at the top, bit 25 of the FILLS counter, which
+  needs 2^25 fills.
+- With `+seed=6` and `+seed=7` the mixed run, and with `+seed=8` the
+  backpressure run, miss the 15-cycle hit latency bound (up to 19 cycles).
+  These seeds are outside the signed-off runs and the cause is not known.
 - The DRC deck runs on a sample of windows at every level (36 of 45, 36
   of 160 and 88 of 437), so a fault outside them is not seen. A second
   draw was clean at every level too.
