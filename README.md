@@ -49,7 +49,7 @@ where a row names another source. The run records are in
 | SRAM power | 3 mW (256-word), 4 mW (1R1W) | at most 0.205 mW (256-word), 0.214 mW (1R1W) | own SRAM power check on the workload |
 | Scan | every chain shifts | 4 chains a partition, 24 at the top, all pass | own scan shift simulation |
 | Reset from an unknown state | no control output unknown | passes, 3,070 samples | own four-state simulation |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; lane 30/30 and 19/20, cmap 29/30 and 18/20, top 30/30 and 19/20 | run 013, sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; lane 30/30 and 20/20, cmap 30/30 and 18/20, top 30/30 and 19/20 | run 012, mutants check alone |
 
 ## Open items
 
@@ -59,12 +59,13 @@ where a row names another source. The run records are in
   sign-off's copy; the top's release run has not been made. No commit is
   tagged `v1.0`. `make handoff`
   ran on the clean checkout of run 013 and wrote every level's files.
-- Five mutants survive: in the cmap, 10 (the skid's `head_within` term),
-  100 (a bank's last-line valid held at 0, argued equivalent, not proved)
-  and 104 (an admission term held at 1; `make equiv-mutant-104` exists,
-  its result is not recorded); in the lane, 96 (an output clock gate that
-  also opens with no data); at the top, 91 (bit 9 of a 32-bit counter's
-  upper half, which no bench run counts up to).
+- Surviving mutants (run 012): in the cmap, 100 (a bank's last-line
+  shortcut turned off) and 104 (an admission term that never decides),
+  both argued equivalent, with proofs that did not pass (`make
+  equiv-mutant-100` finds a difference at the SRAM's enable pin, since
+  macros are compared at their pins; `make equiv-mutant-104` gives no
+  answer); at the top, 91 (bit 25 of the FILLS counter), which needs
+  2^25 fills, more than a bench run can make.
 - The DRC deck runs on a sample of windows at every level (36 of 45, 36
   of 160 and 88 of 437 a draw). Besides each run's own draw, seeds 3 to 5
   (lane), 3 and 4 (cmap) and 3 and 4 (top) were clean on the same layouts; how
