@@ -55,7 +55,10 @@ ci: ci-function ci-flow equiv-lane ci-early check-floorplan-ktex_lane check-floo
 .PHONY: signoff
 signoff: final-ktex_lane final-ktex_cmap views-ktex_lane views-ktex_cmap final-ktex_top views-ktex_top views
 	status=0; \
-	for level in $(LEVELS_ALL); do signoff run signoff/$$level.toml || status=1; done; \
+	for level in $(LEVELS_ALL); do \
+	  signoff run signoff/$$level.toml || status=1; \
+	  $(MAKE) signoff-results-$$level || status=1; \
+	done; \
 	$(MAKE) -k scan-shift four-state flat-timing || status=1; \
 	$(MAKE) -k layout-checks PARTITION_DEF=final.def || status=1; \
 	exit $$status

@@ -30,7 +30,7 @@ def check(path):
         with open(path, newline="") as text:
             rows = list(csv.reader(text, delimiter="\t"))
     except OSError:
-        print(f"FAULT: {path} is missing; the SRAM power check needs a sign-off power run of that level")
+        print(f"FAULT: {path} is missing; the SRAM power check needs a sign-off power run of that level, copied by make signoff-results")
         return 1
     if len(rows) < 2:
         print(f"FAULT: {path} holds no instances")
@@ -61,7 +61,7 @@ def check(path):
 
 def main(paths):
     if not paths:
-        print("usage: check_sram_power.py build/signoff/LEVEL/power/instances.tsv ...")
+        print("usage: check_sram_power.py build/results/LEVEL/instances.tsv ...")
         return 1
     faults = sum(check(path) for path in paths)
     print(f"SRAM power check: {faults} faults")

@@ -34,6 +34,23 @@ $(foreach level,$(SCAN_LEVELS),$(eval $(call scan_shift_rules,$(level))))
 .PHONY: scan-shift
 scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
 
+# Sign-off's figures that the own checks read (extracted parasitics and the
+# power of every instance), copied out of each level's sign-off folder after
+# its run. Sign-off's copy of the project for a [[fault]] leaves its own
+# output folders out, so a fault's needs name these copies.
+RESULTS ?= $(BUILD)/results
+RESULT_FILES := parasitics/SS.spef parasitics/FF.spef power/instances.tsv
+
+.PHONY: $(addprefix signoff-results-,$(SCAN_LEVELS)) signoff-results
+$(addprefix signoff-results-,$(SCAN_LEVELS)): signoff-results-%:
+	rm -rf $(RESULTS)/$*
+	mkdir -p $(RESULTS)/$*
+	for file in $(RESULT_FILES); do \
+	  test -s $(BUILD)/signoff/$*/$$file || { echo "FAIL: no $(BUILD)/signoff/$*/$$file; run sign-off of $* first"; exit 1; }; \
+	  cp $(BUILD)/signoff/$*/$$file $(RESULTS)/$*/$$(basename $$file) || exit 1; \
+	done
+signoff-results: $(addprefix signoff-results-,$(SCAN_LEVELS))
+
 # reset of the top's RTL from an unknown state
 .PHONY: four-state
 four-state:
@@ -50,9 +67,9 @@ FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 
 flat_extraction = $(if $(filter slow,$(1)),SS,FF)
-flat_spef = --top $(BUILD)/signoff/ktex_top/parasitics/$(1).spef \
-  --partition u_cmap=$(BUILD)/signoff/ktex_cmap/parasitics/$(1).spef \
-  $(foreach lane,0 1 2 3,--partition u_lane$(lane)=$(BUILD)/signoff/ktex_lane/parasitics/$(1).spef)
+flat_spef = --top $(RESULTS)/ktex_top/$(1).spef \
+  --partition u_cmap=$(RESULTS)/ktex_cmap/$(1).spef \
+  $(foreach lane,0 1 2 3,--partition u_lane$(lane)=$(RESULTS)/ktex_lane/$(1).spef)
 
 $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	rm -rf $(CHECKS)/flat_timing/$*

@@ -137,7 +137,7 @@ name = "sram_power_raised"
 build = "python3 tests/cases/faults/sram_power_raised.py"
 command = "make check-sram-power"
 says = "FAULT: g_bank[0].u_bank.u_data.u_macro (fakeram_256x64)"
-needs = ["build/signoff/ktex_lane/power/instances.tsv", "build/signoff/ktex_cmap/power/instances.tsv"]
+needs = ["build/results/ktex_lane/instances.tsv", "build/results/ktex_cmap/instances.tsv"]
 release = true
 
 # committed views of this level, compared with the ones built from its layout

@@ -120,8 +120,8 @@ patch = "tests/cases/faults/shift_period_cut.patch"
 command = "make flat-timing-shift-slow"
 says = "flat timing of ktex_top (shift, slow): FAIL"
 needs = ["build/ktex_top/final.v", "build/ktex_lane/final.v", "build/ktex_cmap/final.v",
-  "build/signoff/ktex_top/parasitics/SS.spef", "build/signoff/ktex_lane/parasitics/SS.spef",
-  "build/signoff/ktex_cmap/parasitics/SS.spef"]
+  "build/results/ktex_top/SS.spef", "build/results/ktex_lane/SS.spef",
+  "build/results/ktex_cmap/SS.spef"]
 release = true
 
 [[fault]]

@@ -173,7 +173,7 @@ check-utilization:
 
 .PHONY: check-sram-power
 check-sram-power:
-	python3 scripts/check_sram_power.py $(foreach level,$(PARTITIONS),$(BUILD)/signoff/$(level)/power/instances.tsv)
+	python3 scripts/check_sram_power.py $(foreach level,$(PARTITIONS),$(RESULTS)/$(level)/instances.tsv)
 
 .PHONY: layout-checks
 layout-checks: $(foreach level,$(LEVELS),check-floorplan-$(level)) check-slvt check-utilization check-sram-power

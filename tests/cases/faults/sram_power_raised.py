@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Deliberate test bug for the SRAM power check: in the cmap's sign-off power
-report, bank 0's data SRAM draws as if its clock were never gated (1.345 pJ
+report (as copied out of sign-off's folder), bank 0's data SRAM draws as if its clock were never gated (1.345 pJ
 an edge, two edges a cycle at 1.125 GHz, so 3.03 mW on top of its leakage),
 above the 3 mW limit. It rewrites the built report, so it runs only in
 sign-off's copy of the project and its build."""
@@ -8,7 +8,7 @@ import csv
 import sys
 from pathlib import Path
 
-BUILT = Path("build/signoff/ktex_cmap/power/instances.tsv")
+BUILT = Path("build/results/ktex_cmap/instances.tsv")
 INSTANCE = "g_bank[0].u_bank.u_data.u_macro"
 UNGATED_W = 1.345e-12 * 2 * 1.125e9
 
