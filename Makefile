@@ -8,6 +8,7 @@ include tools/mutants.mk
 -include model/murphi/model.mk
 -include flow/ktex_top/top.mk
 include scripts/checks.mk
+include tests/mutants/tests.mk
 include scripts/handoff.mk
 
 .PHONY: help
@@ -25,6 +26,7 @@ help:
 	@echo "  equiv-lane  the lane's last netlist of ci-flow against the RTL"
 	@echo "  ci            what continuous integration runs"
 	@echo "  scan-shift four-state flat-timing   the project's own simulations and flat timing"
+	@echo "  mutant-tests  directed test of mutant 91 (top), on the RTL and on a mutated copy"
 
 LEVELS_ALL := ktex_lane ktex_cmap ktex_top
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -44,7 +46,7 @@ ci-early: place-ktex_lane place-ktex_cmap views-ktex_lane views-ktex_cmap place-
 	done
 
 .PHONY: ci
-ci: ci-function ci-flow equiv-lane ci-early check-floorplan-ktex_lane check-floorplan-ktex_cmap check-floorplan-ktex_top
+ci: ci-function mutant-tests ci-flow equiv-lane ci-early check-floorplan-ktex_lane check-floorplan-ktex_cmap check-floorplan-ktex_top
 
 # Every level from a clean checkout to GDS, sign-off of each level
 # (partitions first, since the top's levels check reads their runs), then

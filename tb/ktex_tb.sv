@@ -658,13 +658,17 @@ module ktex_tb;
     fail($sformatf("%0d quads still queued after %0d cycles", quad_queue.size(), limit));
   endtask
 
+  // Added to the model's fill count by a directed test that presets the
+  // FILLS counter in RTL simulation. It stays 0 in every run of this bench.
+  longint fills_preload = 0;
+
   // Event counters follow the core within a few microseconds
   task automatic check_counters();
     bit [11:0] address[5];
     longint expected[5];
     string name[5];
     address = '{ADDR_QUADS, ADDR_MISSES, ADDR_FILLS, ADDR_REPLAYS, ADDR_CONFIRMS};
-    expected = '{board.quads, board.cache.requests, board.cache.responses, board.replays, board.confirms};
+    expected = '{board.quads, board.cache.requests, board.cache.responses + fills_preload, board.replays, board.confirms};
     name = '{"QUADS", "MISSES", "FILLS", "REPLAYS", "CONFIRMS"};
     for (int i = 0; i < 5; i++)
       poll_register(address[i], '1, 32'(expected[i]), 5000.0, $sformatf("counter %s", name[i]));

@@ -1,0 +1,58 @@
+# Directed tests of mutants that the sign-off bench cannot reach, because
+# they need the RTL's hierarchy. Each runs the top bench with one checker
+# bound in, on the RTL, where every run must pass, and on a mutated copy,
+# where a run must fail with the checker's own message.
+
+MUTANT_TESTS := 91
+MUTANT_TEST_DIR = $(BUILD)/mutant_tests
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("designs/ktex_top.json"))["bench"]["plusargs"]))')
+TEST_MODELS := $(wildcard macros/cells/*.sv) $(wildcard macros/sram/*.sv) macros/tdsensor/tdsensor.sv \
+  model/ktex_model.sv tb/ktex_sensor_stim.sv tb/ktex_tb.sv
+
+# FILLS preset below bit 25, in the misses run
+checker_91 := tests/mutants/fills_preload.sv
+runs_91 := +test=misses
+mutant_script_91 := tests/cases/top_mutant.sh
+caught_91 := counter FILLS: register 028
+
+# $(call test_file_list,RTL_DIR,CHECKER,OUT)
+define test_file_list
+{ echo $(1)/ktex_pkg.sv; ls $(1)/*.sv | grep -v '/ktex_pkg.sv$$'; \
+  for file in $(TEST_MODELS) $(2); do echo $$file; done; } | sed "s|^\([^/]\)|$(CURDIR)/\1|" > $(3)
+endef
+
+define mutant_test_rules
+.PHONY: mutant-test-$(1)
+mutant-test-$(1):
+	$$(need_simulator)
+	rm -rf $(MUTANT_TEST_DIR)/$(1)
+	mkdir -p $(MUTANT_TEST_DIR)/$(1)/rtl $(MUTANT_TEST_DIR)/$(1)/mutant
+	sh $(mutant_script_$(1)) $(1) rtl $(MUTANT_TEST_DIR)/$(1)/mutant/rtl
+	$$(call test_file_list,rtl,$(checker_$(1)),$(MUTANT_TEST_DIR)/$(1)/rtl/files.f)
+	$$(call test_file_list,$(MUTANT_TEST_DIR)/$(1)/mutant/rtl,$(checker_$(1)),$(MUTANT_TEST_DIR)/$(1)/mutant/files.f)
+	@status=0; caught=0; \
+	for run in $(runs_$(1)); do \
+	  name=$$$$(echo $$$$run | tr -d '+' | tr '=' '-' | tr ',' '_'); \
+	  args=$$$$(echo $$$$run | tr ',' ' '); \
+	  (cd $(MUTANT_TEST_DIR)/$(1)/rtl && $$(call simulate,files.f,ktex_tb) $$$$args > $$$$name.log 2>&1); \
+	  if [ $$$$? -eq 0 ] && tail -5 $(MUTANT_TEST_DIR)/$(1)/rtl/$$$$name.log | grep -q '^BENCH PASS'; then \
+	    echo "mutant test $(1), RTL, $$$$name: PASS"; \
+	  else \
+	    echo "mutant test $(1), RTL, $$$$name: FAIL"; tail -5 $(MUTANT_TEST_DIR)/$(1)/rtl/$$$$name.log; status=1; \
+	  fi; \
+	  (cd $(MUTANT_TEST_DIR)/$(1)/mutant && $$(call simulate,files.f,ktex_tb) $$$$args > $$$$name.log 2>&1); \
+	  if [ $$$$? -ne 0 ] && grep -q -F '$(caught_$(1))' $(MUTANT_TEST_DIR)/$(1)/mutant/$$$$name.log; then \
+	    echo "mutant test $(1), mutant, $$$$name: caught"; caught=$$$$((caught + 1)); \
+	  else \
+	    echo "mutant test $(1), mutant, $$$$name: not caught"; \
+	  fi; \
+	done; \
+	if [ $$$$caught -eq 0 ]; then echo "mutant test $(1): FAIL, the mutant was caught by no run"; status=1; fi; \
+	if [ $$$$status -eq 0 ]; then echo "mutant test $(1): PASS"; fi; \
+	exit $$$$status
+endef
+
+$(foreach number,$(MUTANT_TESTS),$(eval $(call mutant_test_rules,$(number))))
+
+.PHONY: mutant-tests
+mutant-tests: $(addprefix mutant-test-,$(MUTANT_TESTS))
