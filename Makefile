@@ -26,7 +26,7 @@ help:
 	@echo "  equiv-lane  the lane's last netlist of ci-flow against the RTL"
 	@echo "  ci            what continuous integration runs"
 	@echo "  scan-shift four-state flat-timing   the project's own simulations and flat timing"
-	@echo "  mutant-tests  directed test of mutant 91 (top), on the RTL and on a mutated copy"
+	@echo "  mutant-tests  directed tests of mutants 91 (top) and 100 (cmap), on the RTL and on mutated copies"
 
 LEVELS_ALL := ktex_lane ktex_cmap ktex_top
 CI_CHECKS ?= lock,design,bench,coverage,mutants

@@ -80,9 +80,10 @@ lane work counters allow both. In every other cycle the decision comes from
 registers, including the exact depth and cost of the quads already in the
 skid. Decode sends at most one lookup to each bank a cycle, lowest pixel
 first. Each bank reads its tag and data SRAMs unless the index matches its
-last read, and the next cycle forms the hit, the min-LOD value and the MSHR
-join or take into each lane's output register, with a five-entry FIFO
-behind it. Misses take the lowest free MSHRs, whose fill requests and
+last read and no fill write, invalidate or core reset has come since. The
+SRAMs then still hold that word at their outputs. The next cycle forms the
+hit, the min-LOD value and the MSHR join or take into each lane's output
+register, with a five-entry FIFO behind it. Misses take the lowest free MSHRs, whose fill requests and
 responses run in allocation order. A response is written to its bank in a
 free cycle or after 4 cycles and becomes a FILL message, which each lane
 receives behind all pixels accepted before the write. A lane's hold stops

@@ -3,7 +3,7 @@
 # bound in, on the RTL, where every run must pass, and on a mutated copy,
 # where a run must fail with the checker's own message.
 
-MUTANT_TESTS := 91
+MUTANT_TESTS := 91 100
 MUTANT_TEST_DIR = $(BUILD)/mutant_tests
 BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("designs/ktex_top.json"))["bench"]["plusargs"]))')
 TEST_MODELS := $(wildcard macros/cells/*.sv) $(wildcard macros/sram/*.sv) macros/tdsensor/tdsensor.sv \
@@ -14,6 +14,12 @@ checker_91 := tests/mutants/fills_preload.sv
 runs_91 := +test=misses
 mutant_script_91 := tests/cases/top_mutant.sh
 caught_91 := counter FILLS: register 028
+
+# repeated SRAM reads of a held word, in every run
+checker_100 := tests/mutants/sram_reads.sv
+runs_100 = $(BENCH_RUNS)
+mutant_script_100 := tests/cases/cmap_mutant.sh
+caught_100 := again at
 
 # $(call test_file_list,RTL_DIR,CHECKER,OUT)
 define test_file_list
