@@ -62,3 +62,19 @@ $(foreach number,$(MUTANT_TESTS),$(eval $(call mutant_test_rules,$(number))))
 
 .PHONY: mutant-tests
 mutant-tests: $(addprefix mutant-test-,$(MUTANT_TESTS))
+
+# Invariant behind cmap mutant 104, by k-induction on the RTL with its clock
+# gates made enables. Only a proof exits 0; the prover's exit 4 is no answer.
+PROOF_DIR = $(BUILD)/proofs/mutant_104
+PROOF_RTL := rtl/ktex_pkg.sv rtl/ktex_cmap.sv rtl/ktex_cmap_admit.sv rtl/ktex_cmap_bank.sv \
+  rtl/ktex_cmap_channel.sv rtl/ktex_cmap_fill.sv rtl/ktex_cmap_mshr.sv rtl/ktex_cmap_skid.sv \
+  rtl/ktex_sram_256x64.sv rtl/ktex_sram_256x32.sv rtl/ktex_clock_gate.sv
+
+.PHONY: prove-mutant-104
+prove-mutant-104:
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)
+	python3 tests/proofs/ungate.py $(PROOF_DIR)/rtl $(PROOF_RTL)
+	cp tests/proofs/mshr_accept.sby tests/proofs/mshr_accept.sv tests/proofs/black_boxes.sv $(PROOF_DIR)/
+	cd $(PROOF_DIR) && TMPDIR=/tmp sby -f mshr_accept.sby > sby.log 2>&1; status=$$?; \
+	  grep -E 'failed assertion|returned|DONE' sby.log; echo "mutant 104 invariant: sby exit $$status"; exit $$status
