@@ -53,3 +53,4 @@ ImageMagick before they are committed.
    013, ktex_cmap, clean sign-off PASS, +43.4, 0, +4.3, , 0, 35884, 5503.1, 013_clean_signoff
    013, ktex_top, clean sign-off PASS, +28.8, 0, +6.3, , 0, 5539, 768.0, 013_clean_signoff
    013, ktex_top, flat timing PASS (clean run), +11.2, , +6.3, , , , , 013_clean_signoff
+   015, "ktex_cmap, ktex_top", directed mutant tests and proof job, , , , , , , , 015_mutants

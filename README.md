@@ -65,7 +65,12 @@ where a row names another source. The run records are in
   equiv-mutant-100` finds a difference at the SRAM's enable pin, since
   macros are compared at their pins; `make equiv-mutant-104` gives no
   answer); at the top, 91 (bit 25 of the FILLS counter), which needs
-  2^25 fills, more than a bench run can make.
+  2^25 fills, more than a bench run can make. Since run 015, `make
+  mutant-tests` catches 91 and 100 in RTL simulation with a checker bound
+  into the bench (a FILLS preset and a count of SRAM reads of a held
+  word); the sign-off bench may not reach inside the design, so they still
+  survive there. `make prove-mutant-104` runs k-induction on the
+  invariant behind 104 with an open prover and gives no answer (exit 4).
 - The DRC deck runs on a sample of windows at every level (36 of 45, 36
   of 160 and 88 of 437 a draw). Besides each run's own draw, seeds 3 to 5
   (lane), 3 and 4 (cmap) and 3 and 4 (top) were clean on the same layouts; how
