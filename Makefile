@@ -25,6 +25,7 @@ help:
 	@echo "  equiv-lane  the lane's last netlist of ci-flow against the RTL"
 	@echo "  ci            what continuous integration runs"
 	@echo "  scan-shift four-state flat-timing   the project's own simulations and flat timing"
+	@echo "  hit-latency-misses  bench runs that miss the hit latency bound (a listed miss, outside CI)"
 
 LEVELS_ALL := ktex_lane ktex_cmap ktex_top
 CI_CHECKS ?= lock,design,bench,coverage,mutants

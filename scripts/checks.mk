@@ -64,3 +64,25 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	  $(STA) -no_splash -threads $(STA_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$*/timing.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|Found|flat timing)' $(CHECKS)/flat_timing/$*/timing.log; \
 	  cat $(CHECKS)/flat_timing/$*/clock_arrival.txt $(CHECKS)/flat_timing/$*/slack.txt 2>/dev/null; exit $$status
+
+# Bench runs whose all-hit quads miss the 15-cycle hit latency bound with
+# every tap port ready, found by a seed sweep in the simulator. The cause is
+# the cmap's per-lane work estimate (README, open items). The target fails
+# while any case misses, and is not part of CI or of the sign-off target.
+HIT_LATENCY_CASES ?= backpressure:8 backpressure:20 backpressure:43 backpressure:47 \
+  mixed:18 mixed:25 mixed:28 mixed:30 mixed:49
+
+.PHONY: hit-latency-misses
+hit-latency-misses:
+	$(need_simulator)
+	rm -rf $(CHECKS)/hit_latency
+	python3 scripts/hit_latency.py files --out $(CHECKS)/hit_latency/files.f
+	cd $(CHECKS)/hit_latency && missed=0; failed=0; \
+	for case in $(HIT_LATENCY_CASES); do \
+	  test=$${case%:*}; seed=$${case#*:}; log=$$test-$$seed.log; \
+	  $(call simulate,files.f,ktex_tb) +test=$$test +seed=$$seed > $$log 2>&1; status=$$?; \
+	  python3 $(CURDIR)/scripts/hit_latency.py judge --case "$$test +seed=$$seed" --log $$log --status $$status; \
+	  case $$? in 0) ;; 1) missed=$$((missed + 1));; *) failed=$$((failed + 1));; esac; \
+	done; \
+	echo "hit latency cases: $$missed of $(words $(HIT_LATENCY_CASES)) miss the bound, $$failed without a verdict"; \
+	test $$missed -eq 0 && test $$failed -eq 0
