@@ -27,6 +27,7 @@ help:
 	@echo "  ci            what continuous integration runs"
 	@echo "  scan-shift four-state flat-timing   the project's own simulations and flat timing"
 	@echo "  mutant-tests  directed tests of mutants 91 (top) and 100 (cmap), on the RTL and on mutated copies"
+	@echo "  hit-latency-misses  bench runs that miss the hit latency bound (a listed miss, outside CI)"
 
 LEVELS_ALL := ktex_lane ktex_cmap ktex_top
 CI_CHECKS ?= lock,design,bench,coverage,mutants
