@@ -26,6 +26,7 @@ module ktex_cmap
   input  logic                        lane0_rel_credit,
   input  logic                        lane0_rel_hold,
   input  logic                        lane0_rel_expand,
+  input  logic                        lane0_rel_idle,
 
   output logic                        lane1_pix_valid,
   input  logic                        lane1_pix_ready,
@@ -35,6 +36,7 @@ module ktex_cmap
   input  logic                        lane1_rel_credit,
   input  logic                        lane1_rel_hold,
   input  logic                        lane1_rel_expand,
+  input  logic                        lane1_rel_idle,
 
   output logic                        lane2_pix_valid,
   input  logic                        lane2_pix_ready,
@@ -44,6 +46,7 @@ module ktex_cmap
   input  logic                        lane2_rel_credit,
   input  logic                        lane2_rel_hold,
   input  logic                        lane2_rel_expand,
+  input  logic                        lane2_rel_idle,
 
   output logic                        lane3_pix_valid,
   input  logic                        lane3_pix_ready,
@@ -53,6 +56,7 @@ module ktex_cmap
   input  logic                        lane3_rel_credit,
   input  logic                        lane3_rel_hold,
   input  logic                        lane3_rel_expand,
+  input  logic                        lane3_rel_idle,
 
   output logic                        fill_req_valid,
   input  logic                        fill_req_ready,
@@ -86,6 +90,7 @@ module ktex_cmap
   logic [LANES-1:0] rel_credit;
   logic [LANES-1:0] rel_hold;
   logic [LANES-1:0] rel_expand;
+  logic [LANES-1:0] rel_idle;
 
   assign lane0_pix_valid = pix_valid[0];
   assign lane1_pix_valid = pix_valid[1];
@@ -101,6 +106,7 @@ module ktex_cmap
   assign rel_credit = {lane3_rel_credit, lane2_rel_credit, lane1_rel_credit, lane0_rel_credit};
   assign rel_hold = {lane3_rel_hold, lane2_rel_hold, lane1_rel_hold, lane0_rel_hold};
   assign rel_expand = {lane3_rel_expand, lane2_rel_expand, lane1_rel_expand, lane0_rel_expand};
+  assign rel_idle = {lane3_rel_idle, lane2_rel_idle, lane1_rel_idle, lane0_rel_idle};
 
   // Invalidate, and the same clear in reset
   // The 1,024 valid bits take their clear from this register rather than
@@ -336,6 +342,7 @@ module ktex_cmap
       .rel_credit     (rel_credit[i]),
       .rel_hold       (rel_hold[i]),
       .rel_expand     (rel_expand[i]),
+      .rel_idle       (rel_idle[i]),
       .release_valid  (release_valid[i]),
       .release_mshr   (release_mshr[i])
     );

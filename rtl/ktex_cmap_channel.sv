@@ -56,6 +56,7 @@ module ktex_cmap_channel
   input  logic                                      rel_credit,
   input  logic                                      rel_hold,
   input  logic                                      rel_expand,
+  input  logic                                      rel_idle,
 
   output logic                                      release_valid,
   output logic [MSHR_BITS-1:0]                      release_mshr
@@ -83,18 +84,21 @@ module ktex_cmap_channel
   logic credit_returned;
   logic expanded;
   logic hold_before;
+  logic lane_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
       credit_returned <= 1'b0;
       expanded <= 1'b0;
+      lane_idle <= 1'b1;
       hold <= 1'b0;
       hold_before <= 1'b0;
     end else begin
       release_valid <= rel_valid;
       credit_returned <= rel_credit;
       expanded <= rel_expand;
+      lane_idle <= rel_idle;
       hold <= rel_hold;
       hold_before <= hold;
     end
@@ -301,8 +305,12 @@ module ktex_cmap_channel
   // Work estimate
   // The lane's share counts up by the expander cycles of each pixel it takes
   // and down by its rel_expand pulses. A lane that took no pixel and sent no
-  // pulse for QUIET_CYCLES has nothing of ours left, so its share is cleared.
-  // This also removes the excess counted for pixels that CTRL.max_aniso caps.
+  // pulse for QUIET_CYCLES, and reports no new pixel waiting or expanding,
+  // has nothing of ours left, so its share is cleared. This also removes the
+  // excess counted for pixels that CTRL.max_aniso caps. A tap stall stops
+  // the pulses while a pixel is still in the expander, which is why the quiet
+  // count alone is not enough. rel_idle and rel_expand arrive with the same
+  // delay, so both describe the same lane cycle.
   // A message taken at the last edge is booked one cycle late, because
   // pix_ready arrives late, and the reported figures include it. It moves
   // from our part to the lane's, so the total does not change.
@@ -330,7 +338,8 @@ module ktex_cmap_channel
   assign total_base = 7'(cmap_booked) + 7'(lane_booked);
   assign cmap_work = cmap_base + 6'(captured_cost);
   assign sent_pixel_cost = (sent && sent_pixel) ? sent_cost : 4'd0;
-  assign lane_sum = (quiet == 3'(QUIET_CYCLES)) ? 7'(sent_pixel_cost) : 7'(lane_booked) + 7'(sent_pixel_cost);
+  assign lane_sum = (quiet == 3'(QUIET_CYCLES) && lane_idle) ? 7'(sent_pixel_cost)
+                                                             : 7'(lane_booked) + 7'(sent_pixel_cost);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

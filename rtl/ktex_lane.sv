@@ -18,6 +18,7 @@ module ktex_lane
   output logic                     rel_credit,
   output logic                     rel_hold,
   output logic                     rel_expand,
+  output logic                     rel_idle,
   output logic                     tap_valid,
   input  logic                     tap_ready,
   output logic [TAP_PORT_BITS-1:0] tap_data,
@@ -258,11 +259,14 @@ module ktex_lane
   end
 
   // grant
+  // The hold stays up until the last replay or confirm has left the expander, because the cmap's work
+  // estimate counts only new pixels and admission reopens when the hold falls.
   logic granted;
   logic replays_done;
+  logic busy_resolution;
 
   assign take_replay = !in_pixel && expander_free && staged_valid;
-  assign replays_done = !staged_valid && (queue_empty || (head_valid && !head_filled));
+  assign replays_done = !staged_valid && !busy_resolution && (queue_empty || (head_valid && !head_filled));
   assign pop = granted && head_resolved && (!staged_valid || take_replay);
 
   always_ff @(posedge clk_core) begin
@@ -291,6 +295,7 @@ module ktex_lane
   logic [16:0] in_u_offset;
   logic [16:0] in_v_offset;
   logic        expanding_pixel;
+  logic        busy_pixel;
 
   // Both sources get their own offsets, so that the choice between them comes after the arithmetic.
   ktex_lane_axis u_in_axis (
@@ -328,11 +333,13 @@ module ktex_lane
     if (!rst_core_n) begin
       rel_credit <= 1'b0;
       rel_expand <= 1'b0;
+      rel_idle <= 1'b1;
       evt_replay <= 1'b0;
       evt_confirm <= 1'b0;
     end else begin
       rel_credit <= pop;
       rel_expand <= expanding_pixel;
+      rel_idle <= !in_pixel && !busy_pixel;
       evt_replay <= take_replay && staged_raise;
       evt_confirm <= take_replay && !staged_raise;
     end
@@ -372,6 +379,8 @@ module ktex_lane
     .load_minlod     (load_minlod),
     .ready           (expander_ready),
     .expanding_pixel (expanding_pixel),
+    .busy_pixel      (busy_pixel),
+    .busy_resolution (busy_resolution),
     .group_valid     (group_valid),
     .group_kind      (group_kind),
     .group_last      (group_last),

@@ -26,6 +26,8 @@ module ktex_lane_expander
   input  logic [7:0]              load_minlod,
   output logic                    ready,
   output logic                    expanding_pixel,
+  output logic                    busy_pixel,
+  output logic                    busy_resolution,
   output logic                    group_valid,
   output logic [1:0]              group_kind,
   output logic                    group_last,
@@ -95,6 +97,8 @@ module ktex_lane_expander
   logic [7:0]  minlod;
 
   assign expanding_pixel = advance && (kind == KIND_FINAL || kind == KIND_PROVISIONAL);
+  assign busy_pixel = busy && (kind == KIND_FINAL || kind == KIND_PROVISIONAL);
+  assign busy_resolution = busy && (kind == KIND_REPLAY || kind == KIND_CONFIRM);
 
   ktex_clock_gate u_probe_gate (
     .clk       (clk_core),

@@ -107,6 +107,7 @@ module ktex_top (
   logic [LANES-1:0] rel_credit;
   logic [LANES-1:0] rel_hold;
   logic [LANES-1:0] rel_expand;
+  logic [LANES-1:0] rel_idle;
   logic [LANES-1:0] lane_tap_valid;
   logic [LANES-1:0] lane_tap_ready;
   logic [191:0] lane_tap_data [LANES];
@@ -154,6 +155,7 @@ module ktex_top (
     .lane0_rel_credit  (rel_credit[0]),
     .lane0_rel_hold    (rel_hold[0]),
     .lane0_rel_expand  (rel_expand[0]),
+    .lane0_rel_idle    (rel_idle[0]),
     .lane1_pix_valid   (pix_valid[1]),
     .lane1_pix_ready   (pix_ready[1]),
     .lane1_pix_data    (pix_data[1]),
@@ -162,6 +164,7 @@ module ktex_top (
     .lane1_rel_credit  (rel_credit[1]),
     .lane1_rel_hold    (rel_hold[1]),
     .lane1_rel_expand  (rel_expand[1]),
+    .lane1_rel_idle    (rel_idle[1]),
     .lane2_pix_valid   (pix_valid[2]),
     .lane2_pix_ready   (pix_ready[2]),
     .lane2_pix_data    (pix_data[2]),
@@ -170,6 +173,7 @@ module ktex_top (
     .lane2_rel_credit  (rel_credit[2]),
     .lane2_rel_hold    (rel_hold[2]),
     .lane2_rel_expand  (rel_expand[2]),
+    .lane2_rel_idle    (rel_idle[2]),
     .lane3_pix_valid   (pix_valid[3]),
     .lane3_pix_ready   (pix_ready[3]),
     .lane3_pix_data    (pix_data[3]),
@@ -178,6 +182,7 @@ module ktex_top (
     .lane3_rel_credit  (rel_credit[3]),
     .lane3_rel_hold    (rel_hold[3]),
     .lane3_rel_expand  (rel_expand[3]),
+    .lane3_rel_idle    (rel_idle[3]),
     .fill_req_valid    (cmap_fill_req_valid),
     .fill_req_ready    (cmap_fill_req_ready),
     .fill_req_data     (cmap_fill_req_data),
@@ -207,6 +212,7 @@ module ktex_top (
     .rel_credit    (rel_credit[0]),
     .rel_hold      (rel_hold[0]),
     .rel_expand    (rel_expand[0]),
+    .rel_idle      (rel_idle[0]),
     .tap_valid     (lane_tap_valid[0]),
     .tap_ready     (lane_tap_ready[0]),
     .tap_data      (lane_tap_data[0]),
@@ -232,6 +238,7 @@ module ktex_top (
     .rel_credit    (rel_credit[1]),
     .rel_hold      (rel_hold[1]),
     .rel_expand    (rel_expand[1]),
+    .rel_idle      (rel_idle[1]),
     .tap_valid     (lane_tap_valid[1]),
     .tap_ready     (lane_tap_ready[1]),
     .tap_data      (lane_tap_data[1]),
@@ -257,6 +264,7 @@ module ktex_top (
     .rel_credit    (rel_credit[2]),
     .rel_hold      (rel_hold[2]),
     .rel_expand    (rel_expand[2]),
+    .rel_idle      (rel_idle[2]),
     .tap_valid     (lane_tap_valid[2]),
     .tap_ready     (lane_tap_ready[2]),
     .tap_data      (lane_tap_data[2]),
@@ -282,6 +290,7 @@ module ktex_top (
     .rel_credit    (rel_credit[3]),
     .rel_hold      (rel_hold[3]),
     .rel_expand    (rel_expand[3]),
+    .rel_idle      (rel_idle[3]),
     .tap_valid     (lane_tap_valid[3]),
     .tap_ready     (lane_tap_ready[3]),
     .tap_data      (lane_tap_data[3]),
