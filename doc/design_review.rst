@@ -80,3 +80,19 @@ acceptance instead of decode, and the hold and GRANT exchange in place of
 the rule that replays take the expander when the queue is more than half
 full. S4 replaces the raw reset's direct gating of the ports. These changes
 are in the specification and went through the same review questions.
+
+After the RTL freeze
+--------------------
+
+This case was found by bench runs with simulator seeds outside the
+signed-off set, and fixed in the RTL with the reason named in its commit.
+
+===== ======== ================================================ =============================================== ==========================================
+Id    Severity Failing case                                     Fix                                             Covered by
+===== ======== ================================================ =============================================== ==========================================
+F1    serious  After tap back-pressure an all-hit quad takes    The lane reports ``rel_idle`` and the cmap      ``make hit-latency-misses``; every run
+               up to 22 cycles: the cmap's per-lane work        clears a lane's work only when it is set; the   asserts the bound
+               count was cleared while a stalled pixel was in   lane holds until its last replay or confirm
+               the expander, and admission reopened with up to  has left the expander
+               8 replay cycles left
+===== ======== ================================================ =============================================== ==========================================

@@ -372,13 +372,26 @@ Signal          Width Meaning
 ``rel_credit``  1     one-cycle pulse: one replay-queue entry was freed
 ``rel_hold``    1     level: the lane has a resolved pixel waiting to replay
 ``rel_expand``  1     one-cycle pulse: the expander spent a cycle on a new pixel
+``rel_idle``    1     level: no new pixel waits in the input register or is
+                      in the expander; 1 in reset
 =============== ===== =====================================================
 
-The release pulses come from registers, one cycle after the event in the
+The release signals come from registers, one cycle after the event in the
 lane. A lane pops its queue head (and pulses ``rel_credit``) when the head
 is staged for its replay or confirm, and drops ``rel_hold`` once the last
-granted replay or confirm has entered its expander, so those taps can still
-follow. A GRANT that finds no resolved head ends the grant at once.
+granted replay or confirm has left its expander. A GRANT that finds no
+resolved head ends the grant at once.
+
+The cmap keeps, for each lane, the expander cycles of the new pixels it has
+sent that the lane has not yet spent. It adds each pixel's cycles when the
+lane takes it and subtracts one for each ``rel_expand`` pulse. When a lane
+has taken no pixel and sent no pulse for 4 cycles and ``rel_idle`` is 1, the
+cmap clears the count, which also drops what it counted for pixels that
+``CTRL.max_aniso`` caps. Without ``rel_idle`` a tap stall, which stops the
+pulses while the expander still holds a pixel, would clear work that is
+still queued. Replays and confirms are not counted. Admission stays closed
+while a lane holds, and the hold lasts until they have left the expander,
+so the count is complete whenever admission is open.
 
 Replay queue, credits and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,7 +415,8 @@ up by replays. A lane whose queue head is resolved raises ``rel_hold``. The
 cmap then stops accepting quads, lets every accepted pixel through, and sends
 GRANT to each holding lane behind that lane's last pixel. On GRANT the lane
 issues replays and confirms for its resolved queue entries in order, until
-the head is unresolved or the queue is empty, and then drops ``rel_hold``.
+the head is unresolved or the queue is empty, and drops ``rel_hold`` when
+the last of them has left its expander.
 The cmap accepts quads again once no lane holds. A resolved head therefore
 reaches the expander within the time the cmap needs to drain, and hits never
 wait for it.
@@ -539,6 +553,7 @@ Port                  Dir   Width Use
 ``rel_credit``        out   1     replay-queue entry freed
 ``rel_hold``          out   1     resolved pixel waiting to replay
 ``rel_expand``        out   1     expander cycle spent on a new pixel
+``rel_idle``          out   1     no new pixel waiting or in the expander
 ``tap_valid``         out   1     tap port
 ``tap_ready``         in    1     tap port
 ``tap_data``          out   192   tap port
@@ -571,6 +586,7 @@ Port                    Dir   Width Use
 ``laneN_rel_credit``    in    1     release from lane N
 ``laneN_rel_hold``      in    1     release from lane N
 ``laneN_rel_expand``    in    1     release from lane N
+``laneN_rel_idle``      in    1     release from lane N
 ``fill_req_valid``      out   1     fill request, from a register
 ``fill_req_ready``      in    1     fill request
 ``fill_req_data``       out   64    fill request

@@ -130,8 +130,13 @@ Total                                15
 
 "Work" is the expander cycles of each pixel (``ceil(N/2)`` with the
 uncapped probe count) plus one for each FILL. The cmap does not know
-``CTRL.max_aniso``, so it counts the uncapped value and treats a lane that
-takes no pixel and reports no expander cycle for 4 cycles as empty.
+``CTRL.max_aniso``, so it counts the uncapped value and treats a lane as
+empty once it has taken no pixel and reported no expander cycle for 4
+cycles and its ``rel_idle`` says that no new pixel waits in its input
+register or expander. Quiet cycles alone are not enough, since a tap stall
+stops the expander with a pixel still in it. Replays and confirms are not
+counted. Instead a lane keeps its hold, and so admission closed, until the
+last of them has left its expander.
 
 Memories
 --------
