@@ -10,9 +10,9 @@
 -- Left out: lanes 2 and 3, every bank but the one that both lines map to
 -- (both lines also share its index, so each evicts the other), the split
 -- of a lookup into read and compare and every other pipeline timing (see
--- pipeline.m), tap contents, rel_expand, CTRL, resets and scan. Sizes are
--- cut to 2 lanes, 2 MSHRs, 2 queue entries and credits, one pixel slot per
--- channel and one invalidate.
+-- pipeline.m), tap contents, rel_expand, rel_idle, CTRL, resets and scan.
+-- Sizes are cut to 2 lanes, 2 MSHRs, 2 queue entries and credits, one pixel
+-- slot per channel and one invalidate.
 
 const
   LANES: 2;

@@ -10,11 +10,13 @@
 -- Left out: lanes 2 and 3, every bank but the one that both lines map to
 -- (both lines also share its index, so each evicts the other), tap contents
 -- and pixel fields, anisotropy (a long expansion looks like a stalled tap
--- port), the last-line register, rel_expand, CTRL, the fill request port
--- (requests may be answered from the cycle after they are made), resets and
--- scan. The skid has one entry, and quad_ready is computed from its state
--- after this cycle's decode, which gives the throughput of the 2-entry skid
--- with a registered ready. Sizes are cut to 2 lanes, 2 MSHRs, 2 queue
+-- port), the last-line register, rel_expand, rel_idle, CTRL, the fill
+-- request port (requests may be answered from the cycle after they are
+-- made), resets and scan. The hold falls at the last queue read, where the
+-- RTL keeps it until that replay has left the expander, which only keeps
+-- admission closed longer. The skid has one entry, and quad_ready is
+-- computed from its state after this cycle's decode, which gives the
+-- throughput of the 2-entry skid with a registered ready. Sizes are cut to 2 lanes, 2 MSHRs, 2 queue
 -- entries and credits, 1 pixel slot per output FIFO and one invalidate, or
 -- to 3 of each and no invalidate for the stream.
 
