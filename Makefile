@@ -27,7 +27,7 @@ help:
 	@echo "  ci            what continuous integration runs"
 	@echo "  scan-shift four-state flat-timing   the project's own simulations and flat timing"
 	@echo "  mutant-tests  directed tests of mutants 91 (top) and 100 (cmap), on the RTL and on mutated copies"
-	@echo "  hit-latency-misses  bench runs that miss the hit latency bound (a listed miss, outside CI)"
+	@echo "  hit-latency-misses  bench seeds that once missed the hit latency bound, each checked against it"
 
 LEVELS_ALL := ktex_lane ktex_cmap ktex_top
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -47,7 +47,7 @@ ci-early: place-ktex_lane place-ktex_cmap views-ktex_lane views-ktex_cmap place-
 	done
 
 .PHONY: ci
-ci: ci-function mutant-tests ci-flow equiv-lane ci-early check-floorplan-ktex_lane check-floorplan-ktex_cmap check-floorplan-ktex_top
+ci: ci-function mutant-tests hit-latency-misses ci-flow equiv-lane ci-early check-floorplan-ktex_lane check-floorplan-ktex_cmap check-floorplan-ktex_top
 
 # Every level from a clean checkout to GDS, sign-off of each level
 # (partitions first, since the top's levels check reads their runs), then

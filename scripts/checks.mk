@@ -82,10 +82,11 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	  status=$$?; grep -E '^(FAIL|Found|flat timing)' $(CHECKS)/flat_timing/$*/timing.log; \
 	  cat $(CHECKS)/flat_timing/$*/clock_arrival.txt $(CHECKS)/flat_timing/$*/slack.txt 2>/dev/null; exit $$status
 
-# Bench runs whose all-hit quads miss the 15-cycle hit latency bound with
-# every tap port ready, found by a seed sweep in the simulator. The cause is
-# the cmap's per-lane work estimate (README, open items). The target fails
-# while any case misses, and is not part of CI or of the sign-off target.
+# Bench runs whose all-hit quads missed the 15-cycle hit latency bound with
+# every tap port ready, found by a seed sweep in the simulator, while the
+# cmap's per-lane work estimate dropped a stalled pixel and left replays out
+# (design review, case F1). The target fails if any case misses, and CI
+# runs it.
 HIT_LATENCY_CASES ?= backpressure:8 backpressure:20 backpressure:43 backpressure:47 \
   mixed:18 mixed:25 mixed:28 mixed:30 mixed:49
 
