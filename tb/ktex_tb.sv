@@ -1416,17 +1416,21 @@ module ktex_tb;
     end
 
     for (int stuffing = 0; stuffing <= 12; stuffing++)
-      release_against_reuse(stuffing);
+      release_against_reuse(stuffing, 14);
+    // With 5 to 11 hits in front, an early reuse of MSHR 6 reaches lane 2
+    // before its old table entry is cleared
+    for (int stuffing = 5; stuffing <= 11; stuffing += 2)
+      release_against_reuse(stuffing, 6);
     check_counters();
   endtask
 
-  // Lane 2 holds MSHR 14 after its fill, while the other lanes have
-  // released it and only MSHRs 12, 13 and 15 are free. Lane 2 is stalled
-  // behind a number of hits, so its FILL waits in the cmap, and a quad of
-  // four new lines must wait until lane 2 has released MSHR 14 as well. A
+  // Lane 2 holds MSHR held (6 or 14) after its fill, while the other lanes
+  // have released it and only three other MSHRs are free. Lane 2 is stalled
+  // behind a number of hits, so its FILL waits in the cmap, and a quad that
+  // needs new MSHRs must wait until lane 2 has released MSHR held as well. A
   // quad let in earlier hands lane 2 a reused MSHR whose table entry still
   // holds the old line.
-  task automatic release_against_reuse(int stuffing);
+  task automatic release_against_reuse(int stuffing, int held);
     bit [LINE_ADDR_BITS-1:0] hit_lines[LANES];
     bit [LINE_ADDR_BITS-1:0] lines[LANES];
 
@@ -1436,17 +1440,18 @@ module ktex_tb;
     fill_latency_min = 0;
     fill_latency_max = 0;
 
-    // MSHRs 0 to 11, then 12 to 14 for lanes 0 to 2
+    // MSHRs 0 to held - 3, then held - 2 to held for lanes 0 to 2
     fill_credit = 0;
-    repeat (3) send_new_lines();
+    repeat (held / LANES) send_new_lines();
     for (int lane = 0; lane < LANES; lane++)
       lines[lane] = lane < 3 ? fresh_line_at(2'(lane), 8'(8'h80 + random_range(0, 127))) : hit_lines[lane];
     send_lines(lines);
     wait_sent();
     core_cycles(40);
 
-    // every fill before MSHR 14's, then 0 to 11 taken again behind lane 2
-    fill_credit = MSHRS - 2;
+    // every fill before MSHR held's, then the twelve lowest others taken
+    // again behind lane 2
+    fill_credit = held;
     core_cycles(300);
     tap_block[2] = 1'b1;
     for (int q = 0; q < stuffing; q++)
@@ -1454,14 +1459,21 @@ module ktex_tb;
     repeat (3) send_new_lines();
     core_cycles(80);
 
-    // MSHR 14's fill, then lane 2 drains
+    // MSHR held's fill, then lane 2 drains. The last quad's first new line
+    // is lane 2's, so that MSHR held, the lowest free one, would go to lane 2.
     fill_credit = 1;
-    send_new_lines();
+    if (held == 14) begin
+      send_new_lines();
+    end else begin
+      for (int lane = 0; lane < LANES; lane++)
+        lines[lane] = lane < 2 ? hit_lines[lane] : fresh_line_at(2'(lane), 8'(8'h80 + random_range(0, 127)));
+      send_lines(lines);
+    end
     core_cycles(60);
     tap_block[2] = 1'b0;
     core_cycles(200);
 
-    // the fills of MSHRs 0 to 11, then those of the last quad
+    // the fills of the twelve, then those of the last quad
     fill_credit = 3 * LANES;
     core_cycles(300);
     fill_credit = -1;
