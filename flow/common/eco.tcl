@@ -12,6 +12,22 @@ load_design 5_2_route.odb 5_1_grt.sdc
 source flow/common/dont_use.tcl
 set_propagated_clock [all_clocks]
 
+# Quad inputs at the shift mode's least delay
+# Func gives the cmap's quad inputs 10 ps of least delay and shift mode 0,
+# and the flow reads only the func SDC, so their hold is repaired here
+# against 0. The other inputs have 0 in both modes. Each delay keeps the
+# reference pin that the flow's SDC gives it.
+set sdc [open $::env(RESULTS_DIR)/5_1_grt.sdc]
+set quad_delays {}
+foreach line [split [read $sdc] "\n"] {
+  if {[string match {set_input_delay * -min *\[get_ports \{quad_*} $line]} { lappend quad_delays $line }
+}
+close $sdc
+foreach line $quad_delays {
+  eval [regsub {^set_input_delay \S+} $line {set_input_delay 0.0000}]
+}
+puts "quad inputs at a least delay of 0: [llength $quad_delays]"
+
 # Sign-off reads hold about 3 ps lower than the router's extraction.
 set rules $::env(RCX_RULES)
 set hold_margin 5

@@ -68,3 +68,57 @@ set middle [expr {$width / 2}]
 set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n}] \
   -region top:[expr {$middle - 1}]-[expr {$middle + 1}]
 set_io_pin_constraint -pin_names [get_ports {fill_* cfg_* evt_* scan_*}] -region left:*
+
+# Rail ends without a strap
+# Inside a bank the rows stop at the SRAMs, up to 2.6 um past the last M5
+# strap, and only the thin M1 and M2 rails feed a cell there. Two clock
+# buffers on such an end beside bank 0's tag SRAM dropped VSS by 0.53%,
+# against 0.5%. Cells are kept within 1.2 um of a row's outer straps,
+# around the end caps and taps that already stand there.
+set reach 1.2
+set strap_centres [lsort -real [lmap strap $straps {expr {([lindex $strap 0] + [lindex $strap 1]) / 2}}]]
+set fixed_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} continue
+  set box [$inst getBBox]
+  dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set blocked_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_low [ord::dbu_to_microns [$box xMin]]
+  set row_high [ord::dbu_to_microns [$box xMax]]
+  set inside [lmap centre $strap_centres {expr {$centre > $row_low && $centre < $row_high ? $centre : [continue]}}]
+  if {![llength $inside]} continue
+  set ends {}
+  if {[lindex $inside 0] - $row_low > $reach} {
+    lappend ends [list [$box xMin] [ord::microns_to_dbu [expr {[lindex $inside 0] - $reach}]]]
+  }
+  if {$row_high - [lindex $inside end] > $reach} {
+    lappend ends [list [ord::microns_to_dbu [expr {[lindex $inside end] + $reach}]] [$box xMax]]
+  }
+  set cells [expr {[dict exists $fixed_cells [$box yMin]] ? [dict get $fixed_cells [$box yMin]] : {}}]
+  foreach end $ends {
+    set pieces [list $end]
+    foreach cell $cells {
+      lassign $cell cell_low cell_high
+      set next {}
+      foreach piece $pieces {
+        lassign $piece low high
+        if {$cell_high <= $low || $cell_low >= $high} {
+          lappend next $piece
+          continue
+        }
+        if {$cell_low > $low} { lappend next [list $low $cell_low] }
+        if {$cell_high < $high} { lappend next [list $cell_high $high] }
+      }
+      set pieces $next
+    }
+    foreach piece $pieces {
+      lassign $piece low high
+      odb::dbBlockage_create $block $low [$box yMin] $high [$box yMax]
+    }
+    incr blocked_rows
+  }
+}
+puts "rail ends: $blocked_rows row ends kept free of cells"
