@@ -40,6 +40,21 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Rail-end blockages off before the fill
+# The cmap keeps cells off rail ends with blockages one row high. Left
+# empty, those sites cut the n-wells between a row pair's taps, so they
+# take filler cells, which draw no current.
+set block [ord::get_db_block]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set cleared 0
+foreach blockage [$block getBlockages] {
+  if {[[$blockage getBBox] dy] == $row_height} {
+    odb::dbBlockage_destroy $blockage
+    incr cleared
+  }
+}
+puts "rail-end blockages cleared before the fill: $cleared"
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
