@@ -53,4 +53,8 @@ ImageMagick before they are committed.
    013, ktex_cmap, clean sign-off PASS, +43.4, 0, +4.3, , 0, 35884, 5503.1, 013_clean_signoff
    013, ktex_top, clean sign-off PASS, +28.8, 0, +6.3, , 0, 5539, 768.0, 013_clean_signoff
    013, ktex_top, flat timing PASS (clean run), +11.2, , +6.3, , , , , 013_clean_signoff
+   014, ktex_lane, release PASS (2 of 2 faults), +39.3, 0, +12.3, , 0, 10186, 1673.2, 014_release
+   014, ktex_cmap, release PASS (2 of 2 faults), +43.4, 0, +4.3, , 0, 35884, 5503.1, 014_release
+   014, ktex_top, release PASS (3 of 3 faults), +28.8, 0, +6.3, , 0, 5539, 768.0, 014_release
+   014, ktex_top, flat timing PASS (release), +11.2, , +6.3, , , , , 014_release
    015, "ktex_cmap, ktex_top", directed mutant tests and proof job, , , , , , , , 015_mutants

@@ -11,12 +11,18 @@ analog team's thermal and droop sensor.
 
 ![Routed top level](runs/ktex_top_routed.png)
 
-**Status: every level signed off (SIGNOFF PASS), flat timing closed.** A
-clean checkout of commit `606029d` ran `make signoff` (run 013): the lane,
-the cmap and the top each pass a whole `signoff run` in both modes, and
-every own check passes, flat timing across the levels in both modes at SS
-and FF included. The release run (`signoff run --release`) has not been
-made, so release 1.0 is not tagged.
+**Status: release 1.0, commit `8aff1cc` (tag `v1.0`), every level signed
+off (SIGNOFF PASS), flat timing closed, one requirement missed in traffic
+outside the signed-off bench runs.** A clean checkout of `8aff1cc` ran
+`make signoff` and then `signoff run --release` at every level and `make
+handoff` (run 014): the lane, the cmap and the top each pass a whole
+release run with every deliberate fault caught, and every own check
+passes, flat timing across the levels in both modes at SS and FF
+included. The design is **not signed off in the hit latency bound** (at
+most 15 cycles from quad to tap on a hit): after tap back-pressure it takes
+16 to 22 cycles in nine bench cases outside the signed-off runs (open items
+below). Later commits add tests and documents only; the RTL and layout
+scripts are those of the release.
 
 **RTL freeze** is declared at commit `47acce1`: the RTL in `rtl/` is as
 that commit left it. From here on an RTL change needs a reason from a
@@ -26,26 +32,26 @@ section, and it is a goal of the top's sign-off run.
 
 ## Targets and results
 
-Figures come from the clean `make signoff` of run 013, on the layouts that
-the scripts of commit `606029d` build (the same figures as run 010), except
-where a row names another source. The run records are in
+Figures come from the release run 014 (commit `8aff1cc`, the same layouts
+and figures as runs 010 and 013), except where a row names another
+source. The run records are in
 `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +39.3, cmap +43.4, top +28.8 ps | run 013, sign-off |
-| Hold at FF, both modes | slack >= 0 | lane +12.3, cmap +4.3, top +6.3 ps | run 013, sign-off |
-| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +11.2 ps (SS), hold +6.3 ps (FF); shift: +1287.6 and +22.9 ps (SS), hold +6.3 ps (FF) | run 013, own flat timing |
-| Port registers against the flat mean | within 30 ps | every port group within 18.2 ps at SS and 7.8 ps at FF | run 013, own flat timing |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +39.3, cmap +43.4, top +28.8 ps | run 014, sign-off |
+| Hold at FF, both modes | slack >= 0 | lane +12.3, cmap +4.3, top +6.3 ps | run 014, sign-off |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +11.2 ps (SS), hold +6.3 ps (FF); shift: +1287.6 and +22.9 ps (SS), hold +6.3 ps (FF) | run 014, own flat timing |
+| Port registers against the flat mean | within 30 ps | every port group within 18.2 ps at SS and 7.8 ps at FF | run 014, own flat timing |
 | Throughput | 4.5 Gpixels/s | 4.5045 (4,000 pixels per 1,000 cycles) | workload run, top's goals |
-| Quad to tap on a hit | at most 15 cycles | 15, the worst over all runs that time all-hit quads (10 on the workload) | top's goals, run 013 |
+| Quad to tap on a hit | at most 15 cycles | 15, the worst over the signed-off runs that time all-hit quads (10 on the workload); **missed** after tap back-pressure: 16 to 22 in the nine cases of `make hit-latency-misses` | top's goals, run 014; own listed cases |
 | Outline | near 1.2:1, fixed at RTL freeze | 220.644 x 182.250 um, 1.21:1, 40,212 um2 | plan, Floorplan; top's goals |
-| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 61,935 synthesized (lane 7,873 x 4, cmap 26,899, top 3,544); 82,167 placed with repair buffers and clock trees | run 013 |
+| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 61,935 synthesized (lane 7,873 x 4, cmap 26,899, top 3,544); 82,167 placed with repair buffers and clock trees | run 014 |
 | Partition utilization | 56% | placed lane 56.7%, cmap 57.2%; routed 61.5% and 63.3% | own floorplan and utilization checks |
 | Channels, sensor halo, pin sides, orientation | at most 10 um, halo free | 0 faults at every level, the top as routed | own floorplan check |
 | SLVT share | at most 35% | lane 3.1%, cmap 11.7%, top 7.4% | own SLVT check |
-| Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | lane 0.31%, cmap 0.34%, top 1.03% (VSS) and 0.83% (VDD), VDD_SNS 0.18% | run 013, sign-off |
-| Power on the workload | | 31.33 mW over all levels | run 013, top's sign-off |
+| Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | lane 0.31%, cmap 0.34%, top 1.03% (VSS) and 0.83% (VDD), VDD_SNS 0.18% | run 014, sign-off |
+| Power on the workload | | 31.33 mW over all levels | run 014, top's sign-off |
 | SRAM power | 3 mW (256-word), 4 mW (1R1W) | at most 0.205 mW (256-word), 0.214 mW (1R1W) | own SRAM power check on the workload |
 | Scan | every chain shifts | 4 chains a partition, 24 at the top, all pass | own scan shift simulation |
 | Reset from an unknown state | no control output unknown | passes, 3,070 samples | own four-state simulation |
@@ -53,12 +59,25 @@ where a row names another source. The run records are in
 
 ## Open items
 
-- Release 1.0: `signoff run --release` passed for the lane (both faults
-  caught, run 013); the cmap's release run failed twice in its faults check,
-  because the SRAM power fault's clean run finds no power report in
-  sign-off's copy; the top's release run has not been made. No commit is
-  tagged `v1.0`. `make handoff`
-  ran on the clean checkout of run 013 and wrote every level's files.
+- **Hit latency after tap back-pressure.** The 15-cycle quad-to-tap bound
+  is missed after tap back-pressure. Admission bounds the expander work
+  queued ahead of a new quad in each lane (9 cycles) by the cmap's
+  per-lane estimate, and that estimate drops work the lane still holds.
+  It clears a lane's share after four cycles without an expander pulse,
+  which a tap stall causes while the expander is busy, and it never
+  counts replays and confirms, whose hold falls as soon as the last
+  replay enters the expander. An all-hit quad accepted with every tap
+  port ready then takes 16 to 22 cycles. `make hit-latency-misses` runs
+  nine bench cases that show it and fails on release 1.0 (9 of 9 over
+  the bound); it is outside CI. The signed-off bench runs do not reach
+  the case, so sign-off's goal passes, and `signoff/pending` cannot hold
+  the item, since a row there must name a check that fails. A fix (a
+  lane idle flag that gates the clear, and a hold that stays up until the
+  last replay has left the expander) passed those cases and the
+  signed-off bench runs in a scratch copy; it is not in release 1.0. A bench seed gives other traffic in
+  the simulator than in Verilator (the bench's test thread and its
+  drivers draw from one random state at the same edge), so a seed's
+  result holds for one simulator only.
 - Surviving mutants (run 012): in the cmap, 100 (a bank's last-line
   shortcut turned off) and 104 (an admission term that never decides),
   both argued equivalent, with proofs that did not pass (`make
@@ -72,13 +91,10 @@ where a row names another source. The run records are in
   survive there. `make prove-mutant-104` runs k-induction on the
   invariant behind 104 with an open prover and gives no answer (exit 4).
 - The DRC deck runs on a sample of windows at every level (36 of 45, 36
-  of 160 and 88 of 437 a draw). Besides each run's own draw, seeds 3 to 5
-  (lane), 3 and 4 (cmap) and 3 and 4 (top) were clean on the same layouts; how
-  many distinct windows they cover together was not counted.
-- The quad-to-tap hit latency bound of 15 cycles holds in the signed-off
-  bench runs, but with simulator seeds outside them it is missed: the mixed
-  run with `+seed=6` and `+seed=7` (19 and 16 cycles) and the backpressure
-  run with `+seed=8` (18 cycles). The cause has not been found.
+  of 160 and 88 of 437 a draw). With the extra draws of run 014 (seeds 3
+  to 5 on the lane, 3 to 6 on the cmap, 3 to 7 at the top, all clean),
+  41 of 45, 91 of 160 and 242 of 437 distinct windows have been run. The
+  rest have not.
 - The lane is smaller than its estimate. Its reweight products are 4 x
   5-bit multiplies, so the whole design is about 62,000 cells, not 112,000.
 - Figures that rest on the SRAMs' typical-only views, and the sensor's
