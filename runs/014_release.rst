@@ -101,9 +101,9 @@ its clipped shapes.
 .. csv-table::
    :header: Level, Seeds besides the default, Windows a draw, Distinct windows covered
 
-   ktex_lane, "3, 4, 5", 36, 41 of 45
+   ktex_lane, "3, 4, 5, 6", 36, 43 of 45
    ktex_cmap, "3, 4, 5, 6", 36, 91 of 160
-   ktex_top, "3, 4, 5, 6, 7", 88, 242 of 437
+   ktex_top, "3, 4, 5, 6, 7, 8", 88, 256 of 437
 
 Windows outside every draw have not been run through the deck.
 

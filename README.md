@@ -92,8 +92,8 @@ source. The run records are in
   invariant behind 104 with an open prover and gives no answer (exit 4).
 - The DRC deck runs on a sample of windows at every level (36 of 45, 36
   of 160 and 88 of 437 a draw). With the extra draws of run 014 (seeds 3
-  to 5 on the lane, 3 to 6 on the cmap, 3 to 7 at the top, all clean),
-  41 of 45, 91 of 160 and 242 of 437 distinct windows have been run. The
+  to 6 on the lane and the cmap, 3 to 8 at the top, all clean), 43 of 45,
+  91 of 160 and 256 of 437 distinct windows have been run. The
   rest have not.
 - The lane is smaller than its estimate. Its reweight products are 4 x
   5-bit multiplies, so the whole design is about 62,000 cells, not 112,000.
