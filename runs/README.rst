@@ -58,3 +58,7 @@ ImageMagick before they are committed.
    014, ktex_top, release PASS (3 of 3 faults), +28.8, 0, +6.3, , 0, 5539, 768.0, 014_release
    014, ktex_top, flat timing PASS (release), +11.2, , +6.3, , , , , 014_release
    015, "ktex_cmap, ktex_top", directed mutant tests and proof job, , , , , , , , 015_mutants
+   016, ktex_lane, sign-off PASS (hit latency fix), +35.6, 0, +12.4, , 0, 10453, 1689.5, 016_hit_latency
+   016, ktex_cmap, sign-off PASS (rail-end blockages), +29.8, 0, +8.2, , 0, 36208, 5533.5, 016_hit_latency
+   016, ktex_top, sign-off PASS, +17.0, 0, +5.8, , 0, 5477, 759.4, 016_hit_latency
+   016, ktex_top, flat timing FAIL (func SS), -2.1, , +7.5, , , , , 016_hit_latency

@@ -1,48 +1,48 @@
 name,figure,value
-ktex_cmap,bench_cycles,7375
+ktex_cmap,bench_cycles,7400
 ktex_cmap,bench_hit_latency,10
 ktex_cmap,bench_pixels_per_kcycle,4000
-ktex_cmap,cell_area_um2,5503.13
+ktex_cmap,cell_area_um2,5533.46
 ktex_cmap,core_area_um2,14915
 ktex_cmap,die_area_um2,15501.9
 ktex_cmap,excepted_endpoints,0
 ktex_cmap,exceptions,4
-ktex_cmap,hold_slack_ns,0.004258
+ktex_cmap,hold_slack_ns,0.008226
 ktex_cmap,period_ns,0.888
-ktex_cmap,power_mw,11.3943
-ktex_cmap,setup_slack_ns,0.043416
-ktex_cmap,synth_cells,26899
-ktex_cmap,timed_endpoints,29288
-ktex_cmap,wire_length_um,329273
-ktex_lane,bench_cycles,7375
+ktex_cmap,power_mw,11.8136
+ktex_cmap,setup_slack_ns,0.029791
+ktex_cmap,synth_cells,26972
+ktex_cmap,timed_endpoints,29304
+ktex_cmap,wire_length_um,327046
+ktex_lane,bench_cycles,7400
 ktex_lane,bench_hit_latency,10
 ktex_lane,bench_pixels_per_kcycle,4000
-ktex_lane,cell_area_um2,1673.2
+ktex_lane,cell_area_um2,1689.47
 ktex_lane,core_area_um2,3687.69
 ktex_lane,die_area_um2,3966.69
 ktex_lane,excepted_endpoints,0
 ktex_lane,exceptions,4
-ktex_lane,hold_slack_ns,0.012264
+ktex_lane,hold_slack_ns,0.012442
 ktex_lane,period_ns,0.888
-ktex_lane,power_mw,4.05651
-ktex_lane,setup_slack_ns,0.039303
-ktex_lane,synth_cells,7873
-ktex_lane,timed_endpoints,11188
-ktex_lane,wire_length_um,45677.3
-ktex_top,bench_cycles,7375
+ktex_lane,power_mw,4.05923
+ktex_lane,setup_slack_ns,0.035576
+ktex_lane,synth_cells,7970
+ktex_lane,timed_endpoints,11194
+ktex_lane,wire_length_um,44442.8
+ktex_top,bench_cycles,7400
 ktex_top,bench_hit_latency,10
 ktex_top,bench_pixels_per_kcycle,4000
-ktex_top,cell_area_um2,767.987
+ktex_top,cell_area_um2,759.356
 ktex_top,core_area_um2,40212.4
 ktex_top,die_area_um2,40212.4
 ktex_top,excepted_endpoints,1540
 ktex_top,exceptions,25
 ktex_top,gpixels_per_s,4.5045
-ktex_top,hold_slack_ns,0.006276
+ktex_top,hold_slack_ns,0.005845
 ktex_top,max_delays_ns,12.888
 ktex_top,period_ns,0.888
-ktex_top,power_mw,31.3278
-ktex_top,setup_slack_ns,0.028804
+ktex_top,power_mw,31.6781
+ktex_top,setup_slack_ns,0.017031
 ktex_top,synth_cells,3544
-ktex_top,timed_endpoints,8876
-ktex_top,wire_length_um,74664.3
+ktex_top,timed_endpoints,8884
+ktex_top,wire_length_um,63020.2

@@ -11,74 +11,79 @@ analog team's thermal and droop sensor.
 
 ![Routed top level](runs/ktex_top_routed.png)
 
-**Status: release 1.0, commit `8aff1cc` (tag `v1.0`), every level signed
-off (SIGNOFF PASS), flat timing closed, one requirement missed in traffic
-outside the signed-off bench runs.** A clean checkout of `8aff1cc` ran
-`make signoff` and then `signoff run --release` at every level and `make
-handoff` (run 014): the lane, the cmap and the top each pass a whole
-release run with every deliberate fault caught, and every own check
-passes, flat timing across the levels in both modes at SS and FF
-included. The design is **not signed off in the hit latency bound** (at
-most 15 cycles from quad to tap on a hit): after tap back-pressure it takes
-16 to 22 cycles in nine bench cases outside the signed-off runs (open items
-below). Later commits add tests and documents only; the RTL and layout
-scripts are those of the release.
+**Status: release 1.0 is commit `8aff1cc` (tag `v1.0`, run 014), with
+every level signed off but the hit latency bound missed after tap
+back-pressure. The fix of that miss (run 016) is in the RTL since
+commit `787dcd7`. With it every level passes sign-off (SIGNOFF PASS) and
+the nine listed cases meet the bound, but flat timing in func mode at SS
+misses by 2.1 ps, so the design on main is not signed off in flat
+timing, and no release has been made from it.** Release 1.0's clean checkout ran `make
+signoff`, `signoff run --release` at every level and `make handoff`: the
+lane, the cmap and the top each passed a whole release run with every
+deliberate fault caught, and every own check passed, flat timing across
+the levels in both modes at SS and FF included. In release 1.0 an all-hit
+quad takes 16 to 22 cycles after tap back-pressure in nine bench cases
+outside the signed-off runs, against at most 15.
 
-**RTL freeze** is declared at commit `47acce1`: the RTL in `rtl/` is as
-that commit left it. From here on an RTL change needs a reason from a
-report, a review finding or a failing test. The outline fixed with it is
+**RTL freeze** is declared at commit `47acce1`. Since then the RTL has
+changed once, in commit `787dcd7`, with the failing test `make
+hit-latency-misses` as its reason (design review notes, After the RTL
+freeze, F1). Any other RTL change needs a reason from a report, a review
+finding or a failing test. The outline fixed with it is
 220.644 x 182.250 um (1.21:1, 40,212 um2), derived in the plan's Floorplan
 section, and it is a goal of the top's sign-off run.
 
 ## Targets and results
 
-Figures come from the release run 014 (commit `8aff1cc`, the same layouts
-and figures as runs 010 and 013), except where a row names another
-source. The run records are in
+Figures come from run 016, the sign-off of the fixed RTL (layout scripts
+of commit `10df829`), except where a row names another source. Release
+1.0's figures (run 014, commit `8aff1cc`) are in its record. The run records are in
 `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +39.3, cmap +43.4, top +28.8 ps | run 014, sign-off |
-| Hold at FF, both modes | slack >= 0 | lane +12.3, cmap +4.3, top +6.3 ps | run 014, sign-off |
-| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +11.2 ps (SS), hold +6.3 ps (FF); shift: +1287.6 and +22.9 ps (SS), hold +6.3 ps (FF) | run 014, own flat timing |
-| Port registers against the flat mean | within 30 ps | every port group within 18.2 ps at SS and 7.8 ps at FF | run 014, own flat timing |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +35.6, cmap +29.8, top +17.0 ps | run 016, sign-off |
+| Hold at FF, both modes | slack >= 0 | lane +12.4, cmap +8.2, top +5.8 ps | run 016, sign-off |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup **-2.1 ps** (SS, `tap1_ready` into lane 1), hold +7.5 ps (FF); shift: +1206.0 and +21.7 ps (SS), hold +6.0 ps (FF); release 1.0 passed all four (+11.2 and +6.3 ps in func) | run 016, own flat timing |
+| Port registers against the flat mean | within 30 ps | every port group within 21.4 ps at SS and 14.5 ps at FF | run 016, own flat timing |
 | Throughput | 4.5 Gpixels/s | 4.5045 (4,000 pixels per 1,000 cycles) | workload run, top's goals |
-| Quad to tap on a hit | at most 15 cycles | 15, the worst over the signed-off runs that time all-hit quads (10 on the workload); **missed** after tap back-pressure: 16 to 22 in the nine cases of `make hit-latency-misses` | top's goals, run 014; own listed cases |
+| Quad to tap on a hit | at most 15 cycles | 15, the worst over the signed-off runs that time all-hit quads (10 on the workload); 12 to 14 in the nine cases of `make hit-latency-misses`, which release 1.0 missed with 16 to 22 | top's goals, run 016; own listed cases |
 | Outline | near 1.2:1, fixed at RTL freeze | 220.644 x 182.250 um, 1.21:1, 40,212 um2 | plan, Floorplan; top's goals |
-| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 61,935 synthesized (lane 7,873 x 4, cmap 26,899, top 3,544); 82,167 placed with repair buffers and clock trees | run 014 |
-| Partition utilization | 56% | placed lane 56.7%, cmap 57.2%; routed 61.5% and 63.3% | own floorplan and utilization checks |
+| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 62,396 synthesized (lane 7,970 x 4, cmap 26,972, top 3,544); 83,497 routed with repair buffers, clock trees and taps (lane 10,453 x 4, cmap 36,208, top 5,477) | run 016 |
+| Partition utilization | 56% | placed lane 56.7%, cmap 57.3%; routed 62.1% and 63.7% | own floorplan and utilization checks |
 | Channels, sensor halo, pin sides, orientation | at most 10 um, halo free | 0 faults at every level, the top as routed | own floorplan check |
-| SLVT share | at most 35% | lane 3.1%, cmap 11.7%, top 7.4% | own SLVT check |
-| Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | lane 0.31%, cmap 0.34%, top 1.03% (VSS) and 0.83% (VDD), VDD_SNS 0.18% | run 014, sign-off |
-| Power on the workload | | 31.33 mW over all levels | run 014, top's sign-off |
-| SRAM power | 3 mW (256-word), 4 mW (1R1W) | at most 0.205 mW (256-word), 0.214 mW (1R1W) | own SRAM power check on the workload |
+| SLVT share | at most 35% | lane 2.6%, cmap 11.2%, top 4.7% | own SLVT check |
+| Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | lane 0.34%, cmap 0.38%, top 1.07% (VSS) and 0.86% (VDD), VDD_SNS 0.18% | run 016, sign-off |
+| Power on the workload | | 31.68 mW over all levels | run 016, top's sign-off |
+| SRAM power | 3 mW (256-word), 4 mW (1R1W) | at most 0.205 mW (256-word), 0.213 mW (1R1W) | own SRAM power check on the workload |
 | Scan | every chain shifts | 4 chains a partition, 24 at the top, all pass | own scan shift simulation |
 | Reset from an unknown state | no control output unknown | passes, 3,070 samples | own four-state simulation |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; lane 30/30 and 20/20, cmap 30/30 and 18/20, top 30/30 and 19/20 | run 012, mutants check alone |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; lane 30/30 and 20/20, cmap 30/30 and 18/20, top 30/30 and 19/20 | run 016, sign-off |
 
 ## Open items
 
-- **Hit latency after tap back-pressure.** The 15-cycle quad-to-tap bound
-  is missed after tap back-pressure. Admission bounds the expander work
-  queued ahead of a new quad in each lane (9 cycles) by the cmap's
-  per-lane estimate, and that estimate drops work the lane still holds.
-  It clears a lane's share after four cycles without an expander pulse,
-  which a tap stall causes while the expander is busy, and it never
-  counts replays and confirms, whose hold falls as soon as the last
-  replay enters the expander. An all-hit quad accepted with every tap
-  port ready then takes 16 to 22 cycles. `make hit-latency-misses` runs
-  nine bench cases that show it and fails on release 1.0 (9 of 9 over
-  the bound); it is outside CI. The signed-off bench runs do not reach
-  the case, so sign-off's goal passes, and `signoff/pending` cannot hold
-  the item, since a row there must name a check that fails. A fix (a
-  lane idle flag that gates the clear, and a hold that stays up until the
-  last replay has left the expander) passed those cases and the
-  signed-off bench runs in a scratch copy; it is not in release 1.0. A bench seed gives other traffic in
-  the simulator than in Verilator (the bench's test thread and its
-  drivers draw from one random state at the same edge), so a seed's
+- **Flat timing, func mode at SS: -2.1 ps** on `tap1_ready` into lane 1's
+  output clock gate (run 016). The top's share of the path is 105 ps
+  against the plan's 90 ps, mostly its port buffer behind the slow outside
+  edge (49 ps, where the plan derived 33). Release 1.0 passed with +11.2
+  ps; the fixed RTL moved every layout. It needs a faster top path or a
+  lane budget moved with a new allowance, and a layout run of the lane
+  and the top. The other three flat runs pass.
+- **Hit latency after tap back-pressure** (fixed on main, not in release
+  1.0). Admission bounds the expander work queued ahead of a new quad in
+  each lane by the cmap's per-lane estimate, which dropped work the lane
+  still held after a tap stall and never counted replays. In release 1.0
+  an all-hit quad then takes 16 to 22 cycles in the nine cases of `make
+  hit-latency-misses`. Commit `787dcd7` adds the lane's `rel_idle` and
+  holds admission until the last replay has left the expander; the cases
+  now take 12 to 14 cycles, and CI runs them. A bench seed gives other
+  traffic in the simulator than in Verilator (the bench's test thread and
+  its drivers draw from one random state at the same edge), so a seed's
   result holds for one simulator only.
-- Surviving mutants (run 012): in the cmap, 100 (a bank's last-line
+- No clean `make signoff`, release run or `make handoff` has been made on
+  the fixed RTL; run 016's build started empty and was rebuilt
+  incrementally as the cmap's layout scripts changed.
+- Surviving mutants (run 016, as in run 012): in the cmap, 100 (a bank's last-line
   shortcut turned off) and 104 (an admission term that never decides),
   both argued equivalent, with proofs that did not pass (`make
   equiv-mutant-100` finds a difference at the SRAM's enable pin, since
@@ -90,10 +95,14 @@ source. The run records are in
   word); the sign-off bench may not reach inside the design, so they still
   survive there. `make prove-mutant-104` runs k-induction on the
   invariant behind 104 with an open prover and gives no answer (exit 4).
+  Lane mutant 9 changes taps only with `scan_en` high; sign-off sets it
+  aside by its scan rule when its proof ends in time, which depends on the
+  machine's load.
 - The DRC deck runs on a sample of windows at every level (36 of 45, 36
-  of 160 and 88 of 437 a draw). With the extra draws of run 014 (seeds 3
-  to 6 on the lane and the cmap, 3 to 8 at the top, all clean), 43 of 45,
-  91 of 160 and 256 of 437 distinct windows have been run. The
+  of 160 and 88 of 437 a draw). On release 1.0's layouts, with the extra
+  draws of run 014 (seeds 3 to 6 on the lane and the cmap, 3 to 8 at the
+  top, all clean), 43 of 45, 91 of 160 and 256 of 437 distinct windows
+  have been run. On run 016's layouts only each level's default draw ran. The
   rest have not.
 - The lane is smaller than its estimate. Its reweight products are 4 x
   5-bit multiplies, so the whole design is about 62,000 cells, not 112,000.
