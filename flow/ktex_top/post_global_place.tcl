@@ -40,7 +40,10 @@ foreach bterm [$block getBTerms] {
   foreach iterm [[$bterm getNet] getITerms] {
     set buffer [$iterm getInst]
     if {[[$buffer getMaster] getName] ne "BUFx2_ASAP7_75t_R"} continue
+    set kept [$buffer isDoNotTouch]
+    $buffer setDoNotTouch 0
     $buffer swapMaster $strong
+    $buffer setDoNotTouch $kept
     incr upsized
   }
 }
