@@ -144,10 +144,41 @@ Not checked
 
 - No clean ``make signoff`` and no ``--release`` run were made on the fixed
   RTL, and no release is tagged for it. ``make handoff`` was not run.
-- Flat timing func SS fails by 2.1 ps (above).
+- Flat timing func SS failed by 2.1 ps before the port buffer swap; it
+  passes after it.
 - The wider seed sweep (seeds 61 to 160, clean with the fix) was run on a
   scratch copy only; the repository's listed cases are the nine above.
 - Lane mutant 9's verdict depends on whether its proof ends within the
   proof's time limit, which varies with the machine's load.
 - DRC draws with other seeds were not repeated on the new layouts; each
   level's default draw passed.
+
+Flat timing closed
+------------------
+
+The top's only ``tap_ready`` port buffer that the flow had to add itself
+(``port_buffer_tap1_ready``, a dont_touch BUFx2) took 49 ps behind the slow
+outside edge, where release 1.0 had a stock port buffer that repair had
+grown to a BUFx6f (25 ps). The top's post-placement script now swaps such
+buffers to BUFx6f. Only the top was laid out again, and sign-off of the top
+(``--record``) and flat timing ran again with the partitions of above::
+
+  SIGNOFF PASS ktex_top: 31 passed; not applicable: frozen, antenna, record
+  flat timing of ktex_top (func, slow): PASS
+  flat timing of ktex_top (func, fast): PASS
+  flat timing of ktex_top (shift, slow): PASS
+  flat timing of ktex_top (shift, fast): PASS
+
+.. csv-table::
+   :header: Figure, Before the swap, After the swap
+
+   "Top setup at SS, hold at FF (ps)", "+17.0, +5.8", "+33.2, +5.1"
+   "Flat func: setup at SS, hold at FF (ps)", "-2.1, +7.5", "+13.5, +10.0"
+   "Flat shift: setup at SS, hold at FF (ps)", "+1206.0, +6.0", "+1447.1, +5.1"
+   "Port registers against the flat mean (ps), SS and FF", "21.4, 14.5", "19.7, 11.6"
+   "Top drop, VDD and VSS", "0.86%, 1.07%", "0.86%, 1.07%"
+   "Power on the workload, all levels (mW)", 31.68, 31.73
+   "Top SLVT share", 4.7%, 1.7%
+
+The top's scan shift, floorplan and SLVT checks passed again on the new
+layout; the partitions did not change.

@@ -62,3 +62,5 @@ ImageMagick before they are committed.
    016, ktex_cmap, sign-off PASS (rail-end blockages), +29.8, 0, +8.2, , 0, 36208, 5533.5, 016_hit_latency
    016, ktex_top, sign-off PASS, +17.0, 0, +5.8, , 0, 5477, 759.4, 016_hit_latency
    016, ktex_top, flat timing FAIL (func SS), -2.1, , +7.5, , , , , 016_hit_latency
+   016, ktex_top, sign-off PASS (tap_ready port buffer), +33.2, 0, +5.1, , 0, 5518, 760.8, 016_hit_latency
+   016, ktex_top, flat timing PASS (tap_ready port buffer), +13.5, , +5.1, , , , , 016_hit_latency

@@ -32,17 +32,17 @@ ktex_lane,wire_length_um,44442.8
 ktex_top,bench_cycles,7400
 ktex_top,bench_hit_latency,10
 ktex_top,bench_pixels_per_kcycle,4000
-ktex_top,cell_area_um2,759.356
+ktex_top,cell_area_um2,760.814
 ktex_top,core_area_um2,40212.4
 ktex_top,die_area_um2,40212.4
 ktex_top,excepted_endpoints,1540
 ktex_top,exceptions,25
 ktex_top,gpixels_per_s,4.5045
-ktex_top,hold_slack_ns,0.005845
+ktex_top,hold_slack_ns,0.005088
 ktex_top,max_delays_ns,12.888
 ktex_top,period_ns,0.888
-ktex_top,power_mw,31.6781
-ktex_top,setup_slack_ns,0.017031
+ktex_top,power_mw,31.7344
+ktex_top,setup_slack_ns,0.033205
 ktex_top,synth_cells,3544
 ktex_top,timed_endpoints,8884
-ktex_top,wire_length_um,63020.2
+ktex_top,wire_length_um,62973.3

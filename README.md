@@ -14,10 +14,10 @@ analog team's thermal and droop sensor.
 **Status: release 1.0 is commit `8aff1cc` (tag `v1.0`, run 014), with
 every level signed off but the hit latency bound missed after tap
 back-pressure. The fix of that miss (run 016) is in the RTL since
-commit `787dcd7`. With it every level passes sign-off (SIGNOFF PASS) and
-the nine listed cases meet the bound, but flat timing in func mode at SS
-misses by 2.1 ps, so the design on main is not signed off in flat
-timing, and no release has been made from it.** Release 1.0's clean checkout ran `make
+commit `787dcd7`. With it every level passes sign-off (SIGNOFF PASS),
+flat timing passes in both modes at SS and FF, and the nine listed cases
+meet the bound. No clean `make signoff` or release run has been made from
+the fixed RTL, so release 1.0 stays the released design.** Release 1.0's clean checkout ran `make
 signoff`, `signoff run --release` at every level and `make handoff`: the
 lane, the cmap and the top each passed a whole release run with every
 deliberate fault caught, and every own check passed, flat timing across
@@ -36,25 +36,25 @@ section, and it is a goal of the top's sign-off run.
 ## Targets and results
 
 Figures come from run 016, the sign-off of the fixed RTL (layout scripts
-of commit `10df829`), except where a row names another source. Release
+of commit `b9d5f7c`; the top's figures from its second layout), except where a row names another source. Release
 1.0's figures (run 014, commit `8aff1cc`) are in its record. The run records are in
 `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +35.6, cmap +29.8, top +17.0 ps | run 016, sign-off |
-| Hold at FF, both modes | slack >= 0 | lane +12.4, cmap +8.2, top +5.8 ps | run 016, sign-off |
-| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup **-2.1 ps** (SS, `tap1_ready` into lane 1), hold +7.5 ps (FF); shift: +1206.0 and +21.7 ps (SS), hold +6.0 ps (FF); release 1.0 passed all four (+11.2 and +6.3 ps in func) | run 016, own flat timing |
-| Port registers against the flat mean | within 30 ps | every port group within 21.4 ps at SS and 14.5 ps at FF | run 016, own flat timing |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +35.6, cmap +29.8, top +33.2 ps | run 016, sign-off |
+| Hold at FF, both modes | slack >= 0 | lane +12.4, cmap +8.2, top +5.1 ps | run 016, sign-off |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +13.5 ps (SS), hold +10.0 ps (FF); shift: +1447.1 and +21.7 ps (SS), hold +5.1 ps (FF) | run 016, own flat timing |
+| Port registers against the flat mean | within 30 ps | every port group within 19.7 ps at SS and 11.6 ps at FF | run 016, own flat timing |
 | Throughput | 4.5 Gpixels/s | 4.5045 (4,000 pixels per 1,000 cycles) | workload run, top's goals |
 | Quad to tap on a hit | at most 15 cycles | 15, the worst over the signed-off runs that time all-hit quads (10 on the workload); 12 to 14 in the nine cases of `make hit-latency-misses`, which release 1.0 missed with 16 to 22 | top's goals, run 016; own listed cases |
 | Outline | near 1.2:1, fixed at RTL freeze | 220.644 x 182.250 um, 1.21:1, 40,212 um2 | plan, Floorplan; top's goals |
-| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 62,396 synthesized (lane 7,970 x 4, cmap 26,972, top 3,544); 83,497 routed with repair buffers, clock trees and taps (lane 10,453 x 4, cmap 36,208, top 5,477) | run 016 |
+| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 62,396 synthesized (lane 7,970 x 4, cmap 26,972, top 3,544); 83,538 routed with repair buffers, clock trees and taps (lane 10,453 x 4, cmap 36,208, top 5,518) | run 016 |
 | Partition utilization | 56% | placed lane 56.7%, cmap 57.3%; routed 62.1% and 63.7% | own floorplan and utilization checks |
 | Channels, sensor halo, pin sides, orientation | at most 10 um, halo free | 0 faults at every level, the top as routed | own floorplan check |
-| SLVT share | at most 35% | lane 2.6%, cmap 11.2%, top 4.7% | own SLVT check |
+| SLVT share | at most 35% | lane 2.6%, cmap 11.2%, top 1.7% | own SLVT check |
 | Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | lane 0.34%, cmap 0.38%, top 1.07% (VSS) and 0.86% (VDD), VDD_SNS 0.18% | run 016, sign-off |
-| Power on the workload | | 31.68 mW over all levels | run 016, top's sign-off |
+| Power on the workload | | 31.73 mW over all levels | run 016, top's sign-off |
 | SRAM power | 3 mW (256-word), 4 mW (1R1W) | at most 0.205 mW (256-word), 0.213 mW (1R1W) | own SRAM power check on the workload |
 | Scan | every chain shifts | 4 chains a partition, 24 at the top, all pass | own scan shift simulation |
 | Reset from an unknown state | no control output unknown | passes, 3,070 samples | own four-state simulation |
@@ -62,13 +62,6 @@ of commit `10df829`), except where a row names another source. Release
 
 ## Open items
 
-- **Flat timing, func mode at SS: -2.1 ps** on `tap1_ready` into lane 1's
-  output clock gate (run 016). The top's share of the path is 105 ps
-  against the plan's 90 ps, mostly its port buffer behind the slow outside
-  edge (49 ps, where the plan derived 33). Release 1.0 passed with +11.2
-  ps; the fixed RTL moved every layout. It needs a faster top path or a
-  lane budget moved with a new allowance, and a layout run of the lane
-  and the top. The other three flat runs pass.
 - **Hit latency after tap back-pressure** (fixed on main, not in release
   1.0). Admission bounds the expander work queued ahead of a new quad in
   each lane by the cmap's per-lane estimate, which dropped work the lane
@@ -82,7 +75,8 @@ of commit `10df829`), except where a row names another source. Release
   result holds for one simulator only.
 - No clean `make signoff`, release run or `make handoff` has been made on
   the fixed RTL; run 016's build started empty and was rebuilt
-  incrementally as the cmap's layout scripts changed.
+  incrementally as the cmap's and the top's layout scripts changed. The
+  hand-off notes (`doc/integration.rst`) still give release 1.0's figures.
 - Surviving mutants (run 016, as in run 012): in the cmap, 100 (a bank's last-line
   shortcut turned off) and 104 (an admission term that never decides),
   both argued equivalent, with proofs that did not pass (`make
