@@ -2108,6 +2108,49 @@ module ktex_tb;
   endtask
 
   // long random mix of everything
+  // Lane 0's tap port is held while its expander is idle and a 16:1 pixel
+  // waits in its input register, with a 1:1 pixel behind it in the cmap. The
+  // port opens at the edge that takes an all-hit quad, whose admission saw
+  // the nine expander cycles ahead of it but not the held port.
+  task automatic test_stall_backlog();
+    bit [LINE_ADDR_BITS-1:0] line;
+    pixel_t pixels[LANES];
+    line = fresh_line();
+    warm('{line, line, line, line});
+    for (int round = 0; round < 4; round++) begin
+      tap_block[0] = 1'b1;
+
+      // two one-beat pixels fill the output register and its skid
+      repeat (2) begin
+        for (int lane = 0; lane < LANES; lane++)
+          pixels[lane] = random_pixel(line, 0, 0);
+        send_quad(pixels);
+      end
+      wait_sent();
+      core_cycles(16);
+
+      // 8 expander cycles, then 1
+      for (int lane = 0; lane < LANES; lane++)
+        pixels[lane] = random_pixel(line, 0, 0);
+      pixels[0].aniso = 3'd4;
+      send_quad(pixels);
+      for (int lane = 0; lane < LANES; lane++)
+        pixels[lane] = random_pixel(line, 0, 0);
+      send_quad(pixels);
+      wait_sent();
+      core_cycles(20 + round);
+
+      // the timed quad, offered at the edge that reopens the port
+      for (int lane = 0; lane < LANES; lane++)
+        pixels[lane] = random_pixel(line, 0, 0);
+      send_quad(pixels);
+      tap_block[0] = 1'b0;
+      wait_sent();
+      wait_quiet();
+    end
+    check_counters();
+  endtask
+
   task automatic test_mixed();
     bit [LINE_ADDR_BITS-1:0] warm_lines[$];
     bit [31:0] data;
@@ -2202,6 +2245,7 @@ module ktex_tb;
       "scan": test_scan();
       "replay": test_replay();
       "mixed": test_mixed();
+      "stall_backlog": test_stall_backlog();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
