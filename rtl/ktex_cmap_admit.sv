@@ -43,9 +43,12 @@ module ktex_cmap_admit
   // ahead of them must end by then too. That bounds all of it
   // (TOTAL_WORK_LIMIT) and the part still in the cmap, which can reach the
   // expander as late as cycle 4 (CMAP_WORK_LIMIT).
+  // A lane whose tap port reopens at the capture edge starts its expander one
+  // edge later, and its reports reach us too late to see that, so the total
+  // keeps one cycle in reserve for every lane.
   localparam int DECODE_LIMIT = 2;
   localparam int CMAP_WORK_LIMIT = 5;
-  localparam int TOTAL_WORK_LIMIT = 9;
+  localparam int TOTAL_WORK_LIMIT = 8;
 
   // Every check below is formed twice from registers, for a quad captured at
   // the coming edge and for none, and accept and the incoming quad's two
