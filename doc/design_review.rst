@@ -84,8 +84,10 @@ are in the specification and went through the same review questions.
 After the RTL freeze
 --------------------
 
-This case was found by bench runs with simulator seeds outside the
-signed-off set, and fixed in the RTL with the reason named in its commit.
+F1 was found by bench runs with simulator seeds outside the signed-off
+set, and F2 while writing the hit latency bound as a derivation (plan,
+"Latency budget"). Each was fixed in the RTL with the reason named in its
+commit, and its test failed before the fix.
 
 ===== ======== ================================================ =============================================== ==========================================
 Id    Severity Failing case                                     Fix                                             Covered by
@@ -95,4 +97,8 @@ F1    serious  After tap back-pressure an all-hit quad takes    The lane reports
                count was cleared while a stalled pixel was in   lane holds until its last replay or confirm
                the expander, and admission reopened with up to  has left the expander
                8 replay cycles left
+F2    serious  An all-hit quad accepted at the edge at which a  Admission keeps one cycle in reserve: at most   ``make hit-latency-misses``
+               held tap port reopens takes 16 cycles: the       8 cycles of work per lane ahead of a new quad   (``stall_backlog``, seeds 1 and 7);
+               lane's registered stall starts the expander one  instead of 9, since the lane's reports arrive   sign-off bench ``+test=stall_backlog``
+               edge late, behind 9 cycles of queued work        too late to see such a stall
 ===== ======== ================================================ =============================================== ==========================================

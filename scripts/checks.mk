@@ -83,12 +83,13 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	  cat $(CHECKS)/flat_timing/$*/clock_arrival.txt $(CHECKS)/flat_timing/$*/slack.txt 2>/dev/null; exit $$status
 
 # Bench runs whose all-hit quads missed the 15-cycle hit latency bound with
-# every tap port ready, found by a seed sweep in the simulator, while the
-# cmap's per-lane work estimate dropped a stalled pixel and left replays out
-# (design review, case F1). The target fails if any case misses, and CI
-# runs it.
+# every tap port ready. The backpressure and mixed seeds were found by a seed
+# sweep in the simulator, while the cmap's per-lane work estimate dropped a
+# stalled pixel and left replays out (design review, case F1); stall_backlog
+# takes a quad as a held tap port reopens (case F2). The target fails if any
+# case misses, and CI runs it.
 HIT_LATENCY_CASES ?= backpressure:8 backpressure:20 backpressure:43 backpressure:47 \
-  mixed:18 mixed:25 mixed:28 mixed:30 mixed:49
+  mixed:18 mixed:25 mixed:28 mixed:30 mixed:49 stall_backlog:1 stall_backlog:7
 
 .PHONY: hit-latency-misses
 hit-latency-misses:
