@@ -27,6 +27,11 @@ SIM_EXE := poppy
 # $(call simulate,FILE_LIST,TOP): the simulator, four-state, run at once
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed 1 --threads 4
 
+# $(call simulate_cached,FILE_LIST,TOP,DIR): the same, keeping the compiled
+# design in DIR for the runs after the first. Fill DIR with one run before
+# starting others beside it, so that they do not all compile at once.
+simulate_cached = $(call simulate,$(1),$(2)) --cache $(3)
+
 .PHONY: FORCE
 FORCE:
 
