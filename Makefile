@@ -28,6 +28,8 @@ help:
 	@echo "  scan-shift four-state flat-timing   the project's own simulations and flat timing"
 	@echo "  mutant-tests  directed tests of mutants 91 (top) and 100 (cmap), on the RTL and on mutated copies"
 	@echo "  hit-latency-misses  bench seeds that once missed the hit latency bound, each checked against it"
+	@echo "  hit-latency-sweep   every bench run kind over seeds 61 to 160 against the hit latency bound (make -j4;"
+	@echo "                      HIT_LATENCY_KINDS, HIT_LATENCY_FIRST_SEED, HIT_LATENCY_LAST_SEED or HIT_LATENCY_SEEDS)"
 
 LEVELS_ALL := ktex_lane ktex_cmap ktex_top
 CI_CHECKS ?= lock,design,bench,coverage,mutants

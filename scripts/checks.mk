@@ -105,3 +105,38 @@ hit-latency-misses:
 	done; \
 	echo "hit latency cases: $$missed of $(words $(HIT_LATENCY_CASES)) miss the bound, $$failed without a verdict"; \
 	test $$missed -eq 0 && test $$failed -eq 0
+
+# Seed sweep of every bench run kind against the hit latency bound, outside
+# CI. Each kind times its all-hit quads (those with every tap port ready
+# from acceptance on), so each is swept. Run it under make -j. Every run
+# leaves its log and the simulator's exit code, and the summary fails on a
+# miss and on any run without a verdict.
+HIT_LATENCY_KINDS ?= workload misses conflicts aniso16 backpressure invalidate registers \
+  resets reset_min scan replay mixed
+HIT_LATENCY_FIRST_SEED ?= 61
+HIT_LATENCY_LAST_SEED ?= 160
+HIT_LATENCY_SEEDS ?= $(shell seq $(HIT_LATENCY_FIRST_SEED) $(HIT_LATENCY_LAST_SEED))
+HIT_LATENCY_TIME_LIMIT ?= 300
+SWEEP_DIR := $(CHECKS)/hit_latency_sweep
+sweep_runs := $(foreach kind,$(HIT_LATENCY_KINDS),$(foreach seed,$(HIT_LATENCY_SEEDS),$(kind)-$(seed)))
+sweep_status := $(patsubst %,$(SWEEP_DIR)/%.status,$(sweep_runs))
+
+.PHONY: hit-latency-sweep hit-latency-sweep-start
+hit-latency-sweep-start:
+	$(need_simulator)
+	rm -rf $(SWEEP_DIR)
+	python3 scripts/hit_latency.py files --out $(SWEEP_DIR)/files.f
+
+# The first run fills the simulator's cache before the others start.
+$(firstword $(sweep_status)): hit-latency-sweep-start
+$(wordlist 2,$(words $(sweep_status)),$(sweep_status)): $(firstword $(sweep_status))
+
+# A run that hangs is stopped after the time limit and then has no verdict.
+$(sweep_status): $(SWEEP_DIR)/%.status:
+	@cd $(SWEEP_DIR) && timeout $(HIT_LATENCY_TIME_LIMIT) $(call simulate_cached,files.f,ktex_tb,cache) \
+	  +test=$(firstword $(subst -, ,$*)) +seed=$(lastword $(subst -, ,$*)) > $*.log 2>&1; \
+	  status=$$?; echo $$status > $*.status; echo "$(firstword $(subst -, ,$*)) +seed=$(lastword $(subst -, ,$*)): exit $$status"
+
+hit-latency-sweep: $(sweep_status)
+	python3 scripts/hit_latency.py sweep --dir $(SWEEP_DIR) --kinds "$(HIT_LATENCY_KINDS)" \
+	  --seeds "$(HIT_LATENCY_SEEDS)" --out $(SWEEP_DIR)/summary.txt
