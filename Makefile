@@ -9,6 +9,7 @@ include tools/mutants.mk
 -include flow/ktex_top/top.mk
 include scripts/checks.mk
 include tests/mutants/tests.mk
+include tests/admission/tests.mk
 include scripts/handoff.mk
 
 .PHONY: help
@@ -30,6 +31,7 @@ help:
 	@echo "  hit-latency-misses  bench seeds that once missed the hit latency bound, each checked against it"
 	@echo "  hit-latency-sweep   every bench run kind over seeds 61 to 160 against the hit latency bound (make -j4;"
 	@echo "                      HIT_LATENCY_KINDS, HIT_LATENCY_FIRST_SEED, HIT_LATENCY_LAST_SEED or HIT_LATENCY_SEEDS)"
+	@echo "  work-estimate  the cmap's lane work estimate and replay hold against the lanes, on the RTL and on mutants"
 
 LEVELS_ALL := ktex_lane ktex_cmap ktex_top
 CI_CHECKS ?= lock,design,bench,coverage,mutants
