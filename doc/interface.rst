@@ -393,6 +393,13 @@ still queued. Replays and confirms are not counted. Admission stays closed
 while a lane holds, and the hold lasts until they have left the expander,
 so the count is complete whenever admission is open.
 
+A FILL counts one cycle until the lane takes it. A quad is admitted only
+while, in every lane, the count ahead of it is at most 8 cycles and its part
+still in the cmap at most 5. The latency budget leaves 9, and the limit keeps
+one in reserve because a lane whose tap port reopens at the acceptance edge
+starts its expander one edge later, which its reports show too late (see
+the plan, "Latency budget").
+
 Replay queue, credits and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

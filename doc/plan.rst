@@ -113,30 +113,81 @@ two valid bits.
 Latency budget
 ~~~~~~~~~~~~~~
 
-The hit latency bound is 15 cycles. The path takes 10, which leaves 5 for
-everything a pixel can wait for after it is accepted.
+The hit latency bound is 15 cycles. Take a quad accepted at edge 0, with
+every tap port ready from that edge on. Its pixel in a lane loads into the
+expander (register 5) at some edge E, and its first tap is then in register
+10 at edge E + 5 and taken at edge E + 6. The stages after the expander
+never wait once the tap port is ready. On the bare path E is 4, so the
+bound holds exactly when E is at most 9.
 
-==================================== ====== ===============================================
-Cause                                Cycles Held by
-==================================== ====== ===============================================
-Registers 1 to 10                    10     the pipeline
-Waiting for the previous quad        1      admission: decode work left after the next
-                                            edge is small enough
-Own bank conflicts                   3      four lines in one bank, one lookup a cycle
-Forced fill write                    1      forced writes are at least 6 cycles apart
-Lane backlog                         0      admission bounds the work queued per lane
-Total                                15
-==================================== ====== ===============================================
+The expander takes work in channel order, one expander cycle at a time, so
+E is the latest of three times: the edge at which the pixel itself reaches
+the expander, the edge by which the work still in the cmap ahead of it has
+drained, and the edge by which the work already in the lane has drained.
+Each is at most 9.
 
-"Work" is the expander cycles of each pixel (``ceil(N/2)`` with the
-uncapped probe count) plus one for each FILL. The cmap does not know
-``CTRL.max_aniso``, so it counts the uncapped value and treats a lane as
-empty once it has taken no pixel and reported no expander cycle for 4
-cycles and its ``rel_idle`` says that no new pixel waits in its input
-register or expander. Quiet cycles alone are not enough, since a tap stall
-stops the expander with a pixel still in it. Replays and confirms are not
-counted. Instead a lane keeps its hold, and so admission closed, until the
-last of them has left its expander.
+================================ ====== ==================================================
+Term                             Cycles Bounded by
+================================ ====== ==================================================
+**Own arrival**                  **9**
+Registers 1 to 4                 4      the pipeline
+Waiting for the previous quad    1      ``quad_ready``: ``backlog_within`` leaves at most
+                                        one decode cycle after the next edge, none while
+                                        ``steal_risk`` says a forced write may come
+Own bank conflicts               3      four lines in one bank, one lookup per bank a
+                                        cycle
+Forced fill write                1      a write is forced after ``WAIT_LIMIT`` (4) cycles
+                                        of waiting, so forced writes are at least 6 cycles
+                                        apart and the quad's decode, at most 5 cycles, meets
+                                        one
+**Work still in the cmap**       **9**
+Start of that work               4      every earlier lookup issues by edge 1 (the same
+                                        decode rule) and reaches the channel by edge 2
+Work                             5      ``CMAP_WORK_LIMIT``
+**Work in the lane**             **9**
+Stall slip                       1      a stall still set before edge 0 makes an idle
+                                        expander load its waiting pixel at edge 1
+Work                             8      ``TOTAL_WORK_LIMIT``, which counts the cmap's part
+                                        as well
+**Replays, confirms and GRANT**  **0**  admission is closed while ``grant_owed`` or the
+                                        lane's hold is set, the hold lasts until
+                                        ``replays_done`` (no ``busy_resolution``), and a
+                                        later GRANT waits for every accepted pixel
+                                        (``grant_due``)
+**E**                            **9**  the largest of the three
+**First tap**                    **15** E + 6
+================================ ====== ==================================================
+
+"Work" is counted in expander cycles, one for each pass of two probes:
+1, 1, 2, 4 and 8 cycles for ``aniso`` 0 to 4 and above, which assumes two
+probes a cycle (``REWEIGHT_UNITS`` = 4). A FILL also counts 1 (``fill_added``),
+because it takes a cycle in the channel. Only FILLs written before edge 0 go
+ahead of the pixel, since each carries the count of quads accepted up to its
+write (``write_boundary``), and admission has counted all of them. GRANT
+counts nothing because none can be ahead of a newly accepted pixel.
+
+Admission decides ``quad_ready`` for edge 0 in the cycle before edge -1,
+from the channel's registers. It takes a quad only while, in every lane,
+the counted work ahead of it is at most 8 cycles and the part still in the
+cmap is at most 5, counting a quad accepted at edge -1 as one cycle, since a
+wider quad is never followed at once. The lane's ``rel_expand`` pulses reach
+the count about three cycles after the expander cycles they report, so the
+count can only be too high. The cmap does not know ``CTRL.max_aniso``, so it
+counts the uncapped value, and clears a lane's share once it has taken no
+pixel and seen no pulse for 4 cycles and ``rel_idle`` says that no new pixel
+waits in the lane's input register or expander. Quiet cycles alone are not
+enough, because a tap stall stops the expander with a pixel still in it.
+Replays and confirms are never counted. A lane keeps its hold, and so
+admission closed, until the last of them has left its expander.
+
+The lane's term needs the one cycle in reserve because its reports reach
+the cmap too late to show a stall that ends at edge 0. For example, lane 0's
+tap port is held and a 16:1 pixel (8 cycles) waits in its input register
+with the expander idle. The port reopens at edge 0, the edge at which a quad
+is accepted. The stall register is still set in the cycle before, so the
+16:1 pixel loads at edge 1 and the new pixel at edge 9, and its first tap is
+taken at edge 15 (bench run ``stall_limit``). With one more 1:1 pixel queued,
+which a limit of 9 allowed, the new pixel took 16 cycles (``stall_backlog``).
 
 Memories
 --------
