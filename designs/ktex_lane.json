@@ -71,7 +71,8 @@
       "+test=scan",
       "+test=replay",
       "+test=mixed +seed=1",
-      "+test=stall_backlog +seed=1"
+      "+test=stall_backlog +seed=1",
+      "+test=stall_limit +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -86,10 +86,11 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 # every tap port ready. The backpressure and mixed seeds were found by a seed
 # sweep in the simulator, while the cmap's per-lane work estimate dropped a
 # stalled pixel and left replays out (design review, case F1); stall_backlog
-# takes a quad as a held tap port reopens (case F2). The target fails if any
-# case misses, and CI runs it.
+# takes a quad as a held tap port reopens (case F2), and stall_limit does the
+# same with 8 cycles queued, which reaches the bound exactly. The target fails
+# if any case misses, and CI runs it.
 HIT_LATENCY_CASES ?= backpressure:8 backpressure:20 backpressure:43 backpressure:47 \
-  mixed:18 mixed:25 mixed:28 mixed:30 mixed:49 stall_backlog:1 stall_backlog:7
+  mixed:18 mixed:25 mixed:28 mixed:30 mixed:49 stall_backlog:1 stall_backlog:7 stall_limit:1
 
 .PHONY: hit-latency-misses
 hit-latency-misses:

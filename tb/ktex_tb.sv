@@ -2151,6 +2151,43 @@ module ktex_tb;
     check_counters();
   endtask
 
+  // As stall_backlog with the 16:1 pixel alone: its 8 expander cycles are
+  // exactly the admission limit, so the timed quad is still taken at the edge
+  // that reopens the port, and its lane 0 pixel meets the bound with no cycle
+  // to spare.
+  task automatic test_stall_limit();
+    bit [LINE_ADDR_BITS-1:0] line;
+    pixel_t pixels[LANES];
+    line = fresh_line();
+    warm('{line, line, line, line});
+    for (int round = 0; round < 4; round++) begin
+      tap_block[0] = 1'b1;
+
+      repeat (2) begin
+        for (int lane = 0; lane < LANES; lane++)
+          pixels[lane] = random_pixel(line, 0, 0);
+        send_quad(pixels);
+      end
+      wait_sent();
+      core_cycles(16);
+
+      for (int lane = 0; lane < LANES; lane++)
+        pixels[lane] = random_pixel(line, 0, 0);
+      pixels[0].aniso = 3'd4;
+      send_quad(pixels);
+      wait_sent();
+      core_cycles(20 + round);
+
+      for (int lane = 0; lane < LANES; lane++)
+        pixels[lane] = random_pixel(line, 0, 0);
+      send_quad(pixels);
+      tap_block[0] = 1'b0;
+      wait_sent();
+      wait_quiet();
+    end
+    check_counters();
+  endtask
+
   task automatic test_mixed();
     bit [LINE_ADDR_BITS-1:0] warm_lines[$];
     bit [31:0] data;
@@ -2246,6 +2283,7 @@ module ktex_tb;
       "replay": test_replay();
       "mixed": test_mixed();
       "stall_backlog": test_stall_backlog();
+      "stall_limit": test_stall_limit();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
