@@ -7,9 +7,8 @@ package ktex_model;
   localparam int HIT_BOUND = 15;
   localparam int LANES = 4;
 
-  // A taken fill response is in its bank at most this many cycles later,
-  // which is its wait of 4 cycles with margin for the fill path's registers.
-  localparam int WRITE_CYCLES = 10;
+  // A fill response waits at most this many cycles in the cmap for its bank.
+  localparam int WRITE_WAIT = 4;
 
   // With fill_req_ready high for this many cycles, every MSHR taken before
   // them has been requested, since at most 16 requests can queue.
@@ -299,6 +298,7 @@ package ktex_model;
     int                      mshr;
     longint                  requested;
     longint                  responded;
+    longint                  written_by;
     longint                  taken_after;
     bit [63:0]               value;
   } fill_t;
@@ -322,6 +322,7 @@ package ktex_model;
     int last_first_pixel[BANKS];
     longint requests;
     longint responses;
+    longint last_written_by;
 
     function new();
       clear(0);
@@ -341,6 +342,7 @@ package ktex_model;
       last_first_owner = -1;
       requests = 0;
       responses = 0;
+      last_written_by = -NEVER;
     endfunction
 
     // Nothing is in flight, so every MSHR is free.
@@ -368,6 +370,7 @@ package ktex_model;
       fill.mshr = int'(data[35:32]);
       fill.requested = now;
       fill.responded = NEVER;
+      fill.written_by = NEVER;
       fill.value = value;
       fill.taken_after = quiet_since;
       if (now - ready_since >= REQUEST_CYCLES && now - REQUEST_CYCLES > fill.taken_after)
@@ -435,11 +438,20 @@ package ktex_model;
 
     // fill response taken at cycle now, in request order
     function void response(longint now);
+      longint passed;
       if (next_response >= fills.size()) begin
         fail("fill response with no request pending");
         return;
       end
+
+      // A response passes the buffer at the later of the next edge and two
+      // cycles after the write ahead of it (interface specification, Decode backlog).
+      passed = now + 1;
+      if (last_written_by + 2 > passed)
+        passed = last_written_by + 2;
       fills[next_response].responded = now;
+      fills[next_response].written_by = passed + WRITE_WAIT;
+      last_written_by = passed + WRITE_WAIT;
       next_response++;
       responses++;
     endfunction
@@ -458,11 +470,17 @@ package ktex_model;
           invalidates[i].settled = now;
     endfunction
 
+    // Lookups start in the cycle after acceptance and never share a cycle with
+    // a write to their bank, so a write in that very cycle is still ahead.
+    function bit written_before(fill_t fill, longint accepted);
+      return fill.responded != NEVER && fill.written_by <= accepted;
+    endfunction
+
     // fill r has surely made its line valid for a lookup between accepted and first_tap
     function bit surely_valid(int r, longint accepted, longint first_tap);
       fill_t fill;
       fill = fills[r];
-      if (fill.responded == NEVER || fill.responded + WRITE_CYCLES >= accepted)
+      if (!written_before(fill, accepted))
         return 0;
       foreach (invalidates[i])
         if (invalidates[i].written < first_tap && invalidates[i].settled >= fill.taken_after)
@@ -490,8 +508,7 @@ package ktex_model;
       foreach (by_slot[slot_of(fill.line)][k]) begin
         fill_t other;
         other = fills[by_slot[slot_of(fill.line)][k]];
-        if (other.responded != NEVER && other.responded > fill.responded &&
-            other.responded + WRITE_CYCLES < accepted)
+        if (other.responded != NEVER && other.responded > fill.responded && written_before(other, accepted))
           return 0;
       end
       return 1;
@@ -534,8 +551,8 @@ package ktex_model;
         foreach (invalidates[i])
           if (invalidates[i].settled <= accepted && invalidates[i].written >= fill.requested)
             closed = 1;
-        if (fill.responded != NEVER && fill.responded < now && fill.responded + WRITE_CYCLES >= accepted &&
-            !closed && fill.taken_after < first_tap)
+        if (fill.responded != NEVER && fill.responded < now && !written_before(fill, accepted) && !closed &&
+            fill.taken_after < first_tap)
           values.push_back(fill.value);
       end
     endfunction
