@@ -100,5 +100,55 @@ F1    serious  After tap back-pressure an all-hit quad takes    The lane reports
 F2    serious  An all-hit quad accepted at the edge at which a  Admission keeps one cycle in reserve: at most   ``make hit-latency-misses``
                held tap port reopens takes 16 cycles: the       8 cycles of work per lane ahead of a new quad   (``stall_backlog``, seeds 1 and 7);
                lane's registered stall starts the expander one  instead of 9, since the lane's reports arrive   sign-off bench ``+test=stall_backlog``
-               edge late, behind 9 cycles of queued work        too late to see such a stall
+               edge late, behind 9 cycles of queued work        too late to see such a stall                    ``stall_limit`` (exactly 8 cycles ahead:
+                                                                                                                15); model ``work`` (``LIMIT_NINE``)
 ===== ======== ================================================ =============================================== ==========================================
+
+Review of the admission change
+------------------------------
+
+The change of F1 altered the admission protocol after the freeze, so it was
+reviewed the way the plan was: by one reviewer with no part in it, given the
+requirements, the plan, the interface specification and the diff of the
+change, who reported only faults shown by a failing case. The reviewer
+worked the cases below through the change cycle by cycle and ran each in the
+bench with a checker written for the review (``make work-estimate``, in CI).
+It fails in any cycle in which a lane's estimate is below the expander work
+really queued in the lane, in which ``quad_ready`` is set while a lane is
+granted or has a replay or confirm staged or expanding, or in which
+``rel_idle`` is not 1 in and right after reset. It passes five bench runs
+and catches three mutated copies (the quiet clear without ``rel_idle``, the
+hold falling as the last replay enters the expander, ``rel_idle`` at 0 in
+reset) that the bench alone passes.
+
+No failing case was found, so there are no findings. F2 was found
+separately, while the bound was written as a derivation.
+
+========================================== =======================================================================
+Case                                       What was worked through
+========================================== =======================================================================
+Tap stall of any length in one lane,       A stall stops ``rel_expand`` while ``rel_idle`` stays 0, so the quiet
+starting in each cycle of a pixel's        clear cannot take the lane's share; the last pulse and the return of
+expansion and of a replay                  ``rel_idle`` reach the cmap in the same cycle. A replay keeps the hold
+                                           up through ``busy_resolution``. In the bench: stalls starting in every
+                                           pass (0 to 7) of final, provisional and replay issues and in a confirm;
+                                           the estimate never fell below the queued work
+GRANT and FILL in the same cycle as a      Both are taken into the input register during a stall. A FILL for the
+stall                                      head during a grant can drop the hold for one cycle and let at most one
+                                           quad in, whose pixels go ahead of the next GRANT. In the bench: 257
+                                           GRANTs and 2,700 FILLs taken during a stall in one run
+Core reset during a lane hold, and the     ``rel_idle`` and the cmap's copy are 1 in reset, the hold and
+first cycle after it                       ``grant_owed`` 0; after reset ``rel_idle`` stays 1 with the input
+                                           register and expander empty. ``resets`` seeds 1 and 2 enter reset
+                                           with lanes holding; ``make four-state`` passes
+Shift mode entered and left with a pixel   By trace only, not simulated: shift overwrites every flop, and the core
+in the expander                            reset that must follow brings back every register the change relies on.
+                                           Neither specification states that a reset must follow shift
+Largest anisotropy counted uncapped while  The uncapped count only over-counts, costing throughput, not latency,
+``CTRL.max_aniso`` caps it                 and is cleared when the lane goes quiet and idle; the share peaked at
+                                           about 20 of its 6-bit range. In the bench: 3,952 capped wide pixels in
+                                           ``mixed`` seed 18 and 120 in ``aniso16``
+========================================== =======================================================================
+
+Not covered by the review: shift entered with a pixel in the expander was not
+simulated, and no netlist scan-shift run was made for it.

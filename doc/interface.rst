@@ -534,7 +534,9 @@ cmap, 4N+7:4N+4 through lane N, 21:20 through the top's ``clk_core``
 registers, 22 through its ``clk_fab`` registers and 23 through its
 ``clk_sns`` registers. While ``scan_en`` is 1 no SRAM is written or read.
 In scan mode the reset synchronizers are bypassed, so the reset inputs act
-directly.
+directly. Shifting overwrites every register, pixels and work counts in
+flight included, so all three resets must be asserted after scan mode is
+left and before quads are sent again.
 
 Partition ports
 ---------------
