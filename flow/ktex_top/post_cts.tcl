@@ -58,4 +58,12 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# Port buffers again
+# Setup repair after placement took out the placer's own buffer on
+# tap0_ready, which was not dont_touch, and sign-off wants a buffer at every
+# port. Ports left without one get it back here, before the repair and
+# legalisation below.
+source flow/common/port_buffers.tcl
+source flow/ktex_top/tap_ready_buffers.tcl
+
 source flow/common/post_cts.tcl

@@ -33,10 +33,12 @@ TOP_GDS := $(BUILD)/ktex_lane/final.gds $(BUILD)/ktex_cmap/final.gds
 top_floorplan_inputs := constraints/ktex_top_* flow/common/common.mk flow/common/cts.mk flow/common/route.mk \
   flow/common/scan_swap.tcl flow/common/channel.tcl \
   $(addprefix flow/ktex_top/,config.mk geometry.tcl outline.tcl pins.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl post_pdn.tcl supply_pins.tcl pin_clearance.tcl)
-top_global_place_inputs := flow/ktex_top/post_global_place.tcl flow/ktex_top/scan_stitch.tcl flow/common/port_buffers.tcl
+top_global_place_inputs := flow/ktex_top/post_global_place.tcl flow/ktex_top/scan_stitch.tcl flow/common/port_buffers.tcl \
+  flow/ktex_top/tap_ready_buffers.tcl
 top_place_inputs := flow/common/repair_place.tcl flow/common/dont_use.tcl flow/common/report_place.tcl \
   flow/ktex_top/report_ports.tcl flow/ktex_top/picture.tcl
-top_cts_inputs := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/ktex_top/post_cts.tcl flow/ktex_top/repair_shift.tcl
+top_cts_inputs := flow/common/pre_cts.tcl flow/common/post_cts.tcl flow/ktex_top/post_cts.tcl flow/ktex_top/repair_shift.tcl \
+  flow/common/port_buffers.tcl flow/ktex_top/tap_ready_buffers.tcl
 top_final_inputs := flow/ktex_top/final_rc.tcl flow/common/report_final.tcl $(TOP_GDS)
 
 # floorplan, partitions, sensor, pins and grid, with the scan swap
