@@ -70,9 +70,7 @@
       "+test=reset_min",
       "+test=scan",
       "+test=replay",
-      "+test=mixed +seed=1",
-      "+test=stall_backlog +seed=1",
-      "+test=stall_limit +seed=1"
+      "+test=mixed +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -98,10 +98,9 @@ F1    serious  After tap back-pressure an all-hit quad takes    The lane reports
                the expander, and admission reopened with up to  has left the expander
                8 replay cycles left
 F2    serious  An all-hit quad accepted at the edge at which a  Admission keeps one cycle in reserve: at most   ``make hit-latency-misses``
-               held tap port reopens takes 16 cycles: the       8 cycles of work per lane ahead of a new quad   (``stall_backlog``, seeds 1 and 7);
-               lane's registered stall starts the expander one  instead of 9, since the lane's reports arrive   sign-off bench ``+test=stall_backlog``
-               edge late, behind 9 cycles of queued work        too late to see such a stall                    ``stall_limit`` (exactly 8 cycles ahead:
-                                                                                                                15); model ``work`` (``LIMIT_NINE``)
+               held tap port reopens takes 16 cycles: the       8 cycles of work per lane ahead of a new quad   (``stall_backlog``, seeds 1 and 7;
+               lane's registered stall starts the expander one  instead of 9, since the lane's reports arrive   ``stall_limit``, exactly 8 cycles ahead:
+               edge late, behind 9 cycles of queued work        too late to see such a stall                    15); model ``work`` (``LIMIT_NINE``)
 ===== ======== ================================================ =============================================== ==========================================
 
 Review of the admission change
