@@ -97,12 +97,47 @@ could have waited for and dropped the pixel's resolution, which also leaves
 its CONFIRMS count one short of the register. The fault is in the model's
 allowance, not in the RTL or the hit latency.
 
+Second run, on release 1.1's RTL
+--------------------------------
+
+The model's fixed allowance was then replaced (commit ``09e82bb``): it now
+works out each response's latest write from its own port edge and the
+bound of the response ahead of it, as the interface specification's fill
+rules give it (pass at the later of the next edge and two edges after the
+write ahead, then at most 4 cycles of waiting). With two responses ahead
+that is 16 edges from the port, and the failing write above landed at 13.
+With the old allowance resets ``+seed=151`` failed on run 016's RTL, and
+passes with the new one. A copy of the model with a 3-cycle wait fails
+``misses +seed=61``, so the bound is reached by the RTL.
+
+On the RTL of release 1.1 (admission limit of 8, commit ``5290182``) and
+the new model, ``make -j2 hit-latency-sweep`` ran the same 1,200 runs in
+21 min 16 s under a loaded machine, with no run over the bound and every
+run with a verdict::
+
+  hit latency sweep: 1200 runs over seeds 61 to 160, bound 15 cycles: 0 over the bound, 0 without a verdict
+
+.. csv-table::
+   :header: Run kind, Runs, Worst (cycles), First seed at worst, Seeds at worst, Over the bound
+
+   workload, 100, 10, 61, 100, 0
+   misses, 100, 14, 61, 46, 0
+   conflicts, 100, 15, 61, 100, 0
+   aniso16, 100, 14, 63, 57, 0
+   backpressure, 100, 14, 61, 91, 0
+   invalidate, 100, 15, 99, 1, 0
+   registers, 100, 14, 86, 3, 0
+   resets, 100, 15, 82, 1, 0
+   reset_min, 100, 14, 67, 23, 0
+   scan, 100, 14, 61, 8, 0
+   replay, 100, 15, 93, 1, 0
+   mixed, 100, 14, 62, 32, 0
+
 Not done
 --------
 
-- The model's allowance is not changed here. It has to cover a response
-  with two ahead of it through the buffer and the cmap's waits, and the
-  worst case has not been derived. Until then ``make hit-latency-sweep``
-  fails on resets ``+seed=151``.
 - Only the simulator named in ``tools/`` was swept. Sign-off runs the bench
   in Verilator, where a seed gives other traffic.
+- Seeds stop at 160. The sweep samples traffic; the bound's argument is
+  the derivation in the plan (Latency budget) and the protocol model
+  ``work``.
