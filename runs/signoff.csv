@@ -7,13 +7,13 @@ ktex_cmap,core_area_um2,14915
 ktex_cmap,die_area_um2,15501.9
 ktex_cmap,excepted_endpoints,0
 ktex_cmap,exceptions,4
-ktex_cmap,hold_slack_ns,0.008226
+ktex_cmap,hold_slack_ns,0.010014
 ktex_cmap,period_ns,0.888
-ktex_cmap,power_mw,11.8136
-ktex_cmap,setup_slack_ns,0.029791
-ktex_cmap,synth_cells,26972
+ktex_cmap,power_mw,11.2862
+ktex_cmap,setup_slack_ns,0.024373
+ktex_cmap,synth_cells,27008
 ktex_cmap,timed_endpoints,29304
-ktex_cmap,wire_length_um,327046
+ktex_cmap,wire_length_um,325158
 ktex_lane,bench_cycles,7400
 ktex_lane,bench_hit_latency,10
 ktex_lane,bench_pixels_per_kcycle,4000
@@ -38,11 +38,11 @@ ktex_top,die_area_um2,40212.4
 ktex_top,excepted_endpoints,1540
 ktex_top,exceptions,25
 ktex_top,gpixels_per_s,4.5045
-ktex_top,hold_slack_ns,0.005088
+ktex_top,hold_slack_ns,0.006891
 ktex_top,max_delays_ns,12.888
 ktex_top,period_ns,0.888
 ktex_top,power_mw,31.7344
-ktex_top,setup_slack_ns,0.033205
-ktex_top,synth_cells,3544
+ktex_top,setup_slack_ns,0.033384
+ktex_top,synth_cells,3505
 ktex_top,timed_endpoints,8884
-ktex_top,wire_length_um,62973.3
+ktex_top,wire_length_um,55756.2
