@@ -64,5 +64,5 @@ ImageMagick before they are committed.
    016, ktex_top, flat timing FAIL (func SS), -2.1, , +7.5, , , , , 016_hit_latency
    016, ktex_top, sign-off PASS (tap_ready port buffer), +33.2, 0, +5.1, , 0, 5518, 760.8, 016_hit_latency
    016, ktex_top, flat timing PASS (tap_ready port buffer), +13.5, , +5.1, , , , , 016_hit_latency
-   017, ktex_top, "hit latency sweep, RTL (1,200 runs: 0 over, 1 without a verdict)", , , , , , , , 017_hit_latency_sweep
+   017, ktex_top, "hit latency sweep, run 016 RTL and old fill model (1,200 runs: 0 over, 1 without a verdict)", , , , , , , , 017_hit_latency_sweep
    017, ktex_top, "hit latency sweep, release 1.1 RTL (1,200 runs: 0 over, 0 without a verdict)", , , , , , , , 017_hit_latency_sweep

@@ -62,42 +62,48 @@ of commit `b9d5f7c`; the top's figures from its second layout), except where a r
 
 ## Open items
 
-- **Hit latency after tap back-pressure** (fixed on main, not in release
-  1.0). Admission bounds the expander work queued ahead of a new quad in
-  each lane by the cmap's per-lane estimate, which dropped work the lane
-  still held after a tap stall and never counted replays. In release 1.0
-  an all-hit quad then takes 16 to 22 cycles in the nine cases of `make
-  hit-latency-misses`. Commit `787dcd7` adds the lane's `rel_idle` and
-  holds admission until the last replay has left the expander; the cases
-  now take 12 to 14 cycles, and CI runs them. A bench seed gives other
-  traffic in the simulator than in Verilator (the bench's test thread and
-  its drivers draw from one random state at the same edge), so a seed's
-  result holds for one simulator only.
-- No clean `make signoff`, release run or `make handoff` has been made on
-  the fixed RTL; run 016's build started empty and was rebuilt
-  incrementally as the cmap's and the top's layout scripts changed. The
-  hand-off notes (`doc/integration.rst`) still give release 1.0's figures.
-- Surviving mutants (run 016, as in run 012): in the cmap, 100 (a bank's last-line
-  shortcut turned off) and 104 (an admission term that never decides),
-  both argued equivalent, with proofs that did not pass (`make
-  equiv-mutant-100` finds a difference at the SRAM's enable pin, since
-  macros are compared at their pins; `make equiv-mutant-104` gives no
-  answer); at the top, 91 (bit 25 of the FILLS counter), which needs
-  2^25 fills, more than a bench run can make. Since run 015, `make
-  mutant-tests` catches 91 and 100 in RTL simulation with a checker bound
-  into the bench (a FILLS preset and a count of SRAM reads of a held
-  word); the sign-off bench may not reach inside the design, so they still
-  survive there. `make prove-mutant-104` runs k-induction on the
-  invariant behind 104 with an open prover and gives no answer (exit 4).
-  Lane mutant 9 changes taps only with `scan_en` high; sign-off sets it
-  aside by its scan rule when its proof ends in time, which depends on the
-  machine's load.
-- The DRC deck runs on a sample of windows at every level (36 of 45, 36
-  of 160 and 88 of 437 a draw). On release 1.0's layouts, with the extra
-  draws of run 014 (seeds 3 to 6 on the lane and the cmap, 3 to 8 at the
-  top, all clean), 43 of 45, 91 of 160 and 256 of 437 distinct windows
-  have been run. On run 016's layouts only each level's default draw ran. The
-  rest have not.
+- Lane mutant 9 changes taps only with `scan_en` high. Sign-off sets it
+  aside by its scan rule only when that rule's proof ends within its CPU
+  limit, which depends on the machine's load, and otherwise counts it as a
+  survivor (the lane passes its mutant bars either way, 29 or 30 of 30).
+  tool: the configuration's `patience` setting, which multiplies the tools'
+  time-outs, does not reach that limit. At `patience` 1, 3 and 10 the
+  proof's command line kept `prlimit --cpu=9`, and mutant 9 survived in
+  all three runs on a loaded machine, so the setting is not used. No own
+  check stands in, since the verdict only moves between two passing
+  figures.
+- Surviving mutants: in the cmap, 100 (a bank's last-line shortcut turned
+  off) and 104 (an admission term that never decides), both argued
+  equivalent, with proofs that did not pass (`make equiv-mutant-100` finds
+  a difference at the SRAM's enable pin, since macros are compared at
+  their pins; `make equiv-mutant-104` and `make prove-mutant-104` give no
+  answer); at the top, 91 (bit 25 of the FILLS counter), which needs 2^25
+  fills. `make mutant-tests` catches 91 and 100 in RTL simulation with a
+  checker bound into the bench; the sign-off bench may not reach inside
+  the design, so they survive there.
+- The hit latency bound rests on the derivation in the plan (Latency
+  budget), the protocol model `work` (`make model`) and bench runs. The
+  model is cut down to stay within its time-out: pixels cost 1 or 8
+  cycles, quads take 1 or 4 decode cycles, the FILL queue holds one fill,
+  and replays and fills are checked in two separate runs that have never
+  been run together. The derivation assumes two probes a cycle
+  (`REWEIGHT_UNITS` = 4). Sign-off allows at most 12 bench runs, so the
+  stall cases (`stall_backlog`, `stall_limit`) run in `make
+  hit-latency-misses` (CI) and not in sign-off's bench. The sweep (`make
+  hit-latency-sweep`, run 017) ran in the simulator only, and a bench seed
+  gives other traffic there than in Verilator.
+- The admission limit of 8 costs high-anisotropy traffic a little: the
+  `aniso16` run took 9,316 cycles against 9,005 with the limit of 9. The
+  workload's 4,000 pixels per 1,000 cycles did not change.
+- Shift mode entered with a pixel in the expander was reviewed by trace
+  only; the interface specification now asks for a reset after scan mode.
+- The DRC deck runs on a sample of windows at every level. The draws made
+  on this release's layouts are listed in its record; windows outside them
+  have not been run through the deck.
+- An interrupted top build once resumed from a placement made before its
+  script had changed, because a stage stamp had been written ahead of its
+  stage; removing the top's stamps rebuilt it. Clean builds are not
+  affected.
 - The lane is smaller than its estimate. Its reweight products are 4 x
   5-bit multiplies, so the whole design is about 62,000 cells, not 112,000.
 - Figures that rest on the SRAMs' typical-only views, and the sensor's
@@ -124,6 +130,8 @@ also says which tool runs each step.
     make final-ktex_lane final-ktex_cmap views-ktex_lane views-ktex_cmap
     make scan-shift four-state flat-timing layout-checks
     make model         # the protocol models, outside CI (Debian package rumur)
+    make hit-latency-misses work-estimate   # the hit latency cases and the admission checker (in CI)
+    make -j4 hit-latency-sweep              # every bench run kind over seeds 61 to 160 (outside CI)
     make handoff       # every level's files for chip integration, after make signoff
     make update-views  # the committed LEF and Liberty in views/, from the current layouts
 
