@@ -41,7 +41,7 @@ ktex_top,gpixels_per_s,4.5045
 ktex_top,hold_slack_ns,0.006891
 ktex_top,max_delays_ns,12.888
 ktex_top,period_ns,0.888
-ktex_top,power_mw,31.7344
+ktex_top,power_mw,31.0841
 ktex_top,setup_slack_ns,0.033384
 ktex_top,synth_cells,3505
 ktex_top,timed_endpoints,8884
