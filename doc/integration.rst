@@ -7,8 +7,8 @@ cmap partition, the four lane partitions, the top-level logic and the
 analog team's sensor. The chip sees only the pins and supply pins below,
 and what the ports do is in the interface specification.
 
-Figures come from run 010, the sign-off of the layouts that the commit of
-its record builds, unless a table names another source. Each figure is
+Figures come from run 018, the clean build and sign-off of release 1.1,
+unless a table or paragraph names another source. Each figure is
 given once, in a table, so that a later run can replace it in one place.
 
 Outline and orientation
@@ -177,7 +177,7 @@ Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off measures power at TT in functional mode on the workload run of the
-testbench (6549 ns at 1.125 GHz, 4,000 pixels per 1,000 cycles), with
+testbench (6571 ns at 1.125 GHz, 4,000 pixels per 1,000 cycles), with
 activity from a simulation without cell delays, so glitch power is left out.
 Each partition is counted with the figure of its partition run.
 
@@ -185,11 +185,11 @@ Each partition is counted with the figure of its partition run.
 Part                             Power (mW) Source
 ================================ ========== ===================================
 Each lane (four)                 4.06       lane sign-off, ``power_mw``
-Cmap                             11.39      cmap sign-off, ``power_mw``
-Top-level cells                  2.66       the block less the rows above
+Cmap                             11.29      cmap sign-off, ``power_mw``
+Top-level cells                  2.51       the block less the rows above
                                             and below
 Sensor, on VDD_SNS               1.05       sensor Liberty (leakage)
-Block                            31.33      top sign-off, ``power_mw``
+Block                            31.08      top sign-off, ``power_mw``
 ================================ ========== ===================================
 
 All but the sensor's share of the block's figure is drawn from ``VDD``.
@@ -254,22 +254,22 @@ Flat timing (``make flat-timing``) reads every level's routed netlist with
 sign-off's parasitics joined into one file, and reports each level's
 registers and each port group's registers against the mean over every
 register of the flat design (``clock_arrival.txt``). That flat mean is
-403.4 ps at SS and 239.0 ps at FF for ``clk_core``.
+404.1 ps at SS and 237.0 ps at FF for ``clk_core``.
 
 =================== ====== =========== ================ =========== ================
 Registers           Pins   SS mean     SS range         FF mean     FF range
 =================== ====== =========== ================ =========== ================
-top                 624    -16.0       -18.3 to -14.1   -6.0        -7.8 to -4.4
-cmap                6,892  +1.5        -11.1 to +23.8   +1.0        -11.5 to +15.2
-lane 0              2,624  -0.8        -4.8 to +3.2     -0.8        -4.6 to +5.5
-lane 1              2,624  +0.7        -3.3 to +4.7     +0.7        -3.1 to +7.0
-lane 2              2,624  -0.6        -4.6 to +3.4     -1.0        -4.8 to +5.3
-lane 3              2,624  +0.5        -3.6 to +4.5     +0.0        -3.8 to +6.3
+top                 624    -15.7       -17.3 to -14.2   -5.8        -7.6 to -3.9
+cmap                6,896  +0.4        -15.1 to +18.5   -0.2        -13.7 to +11.6
+lane 0              2,625  -0.4        -7.8 to +3.8     -0.1        -6.2 to +7.4
+lane 1              2,625  +0.6        -6.8 to +4.9     +0.9        -5.2 to +8.4
+lane 2              2,625  +0.7        -6.7 to +5.0     -0.0        -6.2 to +7.4
+lane 3              2,625  +1.8        -5.6 to +6.1     +1.1        -5.1 to +8.5
 =================== ====== =========== ================ =========== ================
 
-Offsets are in ps from the flat mean of ``clk_core`` (run 010), without the
-SRAMs' clock pins. Every port group's registers lie within 18.2 ps of it at
-SS and 7.8 ps at FF. The partitions' budgets count from their own means and
+Offsets are in ps from the flat mean of ``clk_core`` (run 018, release
+1.1), without the SRAMs' clock pins. Every port group's registers lie
+within 16.4 ps of it at SS and 12.9 ps at FF. The partitions' budgets count from their own means and
 sign-off of the top sees the partitions through their views, while flat
 timing counts every port from the flat mean. Both pass.
 
