@@ -163,8 +163,8 @@ chip counts its own drop against the same figure.
 ========= ======= ========== ================= =========== ==================
 Rail      Limit   Top level  Worst partition   Block total Left for the chip
 ========= ======= ========== ================= =========== ==================
-VDD       2.5%    0.83%      0.34% (cmap)      1.17%       1.33%
-VSS       2.5%    1.03%      0.30% (cmap)      1.33%       1.17%
+VDD       2.5%    0.82%      0.34% (lane)      1.16%       1.34%
+VSS       2.5%    1.02%      0.27% (lane)      1.29%       1.21%
 VDD_SNS   2.0%    0.18%      no partition      0.18%       1.82% (12.7 mV,
                                                                  8.5 ohm)
 ========= ======= ========== ================= =========== ==================
@@ -222,20 +222,20 @@ Sign-off reports it for the top-level registers of each clock, with a
 model all ports. The mean of these registers is the reference from which
 the top-level port budgets count.
 
-========== ====== ========= ====================== =========
+========== ====== ========= ======================== =========
 Clock      Corner Mean (ps) Port registers, largest  Registers
                             offset from mean (ps)
-========== ====== ========= ====================== =========
-clk_core   SS     387.3     2.1                    624
-clk_core   FF     233.1     1.8                    624
-clk_fab    SS     172.1     2.0                    331
-clk_fab    FF     89.0      1.9                    331
-clk_sns    SS     179.9     3.2                    71
-clk_sns    FF     95.3      0.7                    71
-========== ====== ========= ====================== =========
+========== ====== ========= ======================== =========
+clk_core   SS     388.4     1.1                      624
+clk_core   FF     231.2     1.2                      624
+clk_fab    SS     170.6     1.9                      331
+clk_fab    FF     88.5      1.9                      331
+clk_sns    SS     179.9     2.5                      71
+clk_sns    FF     95.2      1.2                      71
+========== ====== ========= ======================== =========
 
 The means are the ``clock_arrival_*_func_*`` figures of the top's sign-off
-report (run 010), and the offsets come from its port skew items. The seven
+report (run 018), and the offsets come from its port skew items. The seven
 falling-edge registers of ``clk_sns`` count from the falling edge.
 
 The chip's tree must balance to registers, not to pins. It must bring each
@@ -543,4 +543,12 @@ was built from. The step stops unless each level's last whole sign-off run
 passed on the same layout. The LEF and Liberty views of the three levels are
 also committed under ``views/``.
 
+============================== ==============================================
+Folder                         Files
+============================== ==============================================
+``ktex_top``                   GDS, LEF, netlist, SPEF at SS, TT and FF,
+                               Liberty at ss, tt and ff, SDC of func and shift
+``ktex_cmap``, ``ktex_lane``   the same for each partition
+``tdsensor``                   LEF, Liberty at ss, tt and ff, behavioural model
+(top folder)                   ``manifest.txt``
 ============================== ==============================================

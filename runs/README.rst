@@ -66,3 +66,8 @@ ImageMagick before they are committed.
    016, ktex_top, flat timing PASS (tap_ready port buffer), +13.5, , +5.1, , , , , 016_hit_latency
    017, ktex_top, "hit latency sweep, run 016 RTL and old fill model (1,200 runs: 0 over, 1 without a verdict)", , , , , , , , 017_hit_latency_sweep
    017, ktex_top, "hit latency sweep, release 1.1 RTL (1,200 runs: 0 over, 0 without a verdict)", , , , , , , , 017_hit_latency_sweep
+   018, ktex_lane, release 1.1 PASS (2 of 2 faults), +35.6, 0, +12.4, , 0, 10453, 1689.5, 018_release_1_1
+   018, ktex_cmap, release 1.1 PASS (2 of 2 faults), +24.4, 0, +10.0, , 0, 36614, 5556.2, 018_release_1_1
+   018, ktex_top, make signoff FAIL (record of power only), +33.4, 0, +6.9, , 0, 5489, 760.2, 018_release_1_1
+   018, ktex_top, release 1.1 PASS (3 of 3 faults), +33.4, 0, +6.9, , 0, 5489, 760.2, 018_release_1_1
+   018, ktex_top, flat timing PASS (release 1.1), +18.0, , +6.9, , , , , 018_release_1_1

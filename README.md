@@ -11,50 +11,51 @@ analog team's thermal and droop sensor.
 
 ![Routed top level](runs/ktex_top_routed.png)
 
-**Status: release 1.0 is commit `8aff1cc` (tag `v1.0`, run 014), with
-every level signed off but the hit latency bound missed after tap
-back-pressure. The fix of that miss (run 016) is in the RTL since
-commit `787dcd7`. With it every level passes sign-off (SIGNOFF PASS),
-flat timing passes in both modes at SS and FF, and the nine listed cases
-meet the bound. No clean `make signoff` or release run has been made from
-the fixed RTL, so release 1.0 stays the released design.** Release 1.0's clean checkout ran `make
-signoff`, `signoff run --release` at every level and `make handoff`: the
-lane, the cmap and the top each passed a whole release run with every
-deliberate fault caught, and every own check passed, flat timing across
-the levels in both modes at SS and FF included. In release 1.0 an all-hit
-quad takes 16 to 22 cycles after tap back-pressure in nine bench cases
-outside the signed-off runs, against at most 15.
+**Status: release 1.1 is commit `2254409` (tag `v1.1`, run 018).** It
+carries the fixes of the hit latency bound (design review, F1 and F2):
+every all-hit quad reaches its first tap within 15 cycles in every bench
+run and sweep made, and the plan derives the bound term by term. From a
+clean checkout, `make signoff` built every level and passed every own
+check, flat timing in both modes at SS and FF included, and the lane and
+the cmap passed sign-off. The top failed one item there, its recorded
+power (31.08 mW against 31.73 mW kept from run 016, 2.05% off with 2%
+allowed); the figure was recorded from that build and the top then passed
+its release run. The lane, the cmap and the top each passed a whole
+`signoff run --release` with every deliberate fault caught, and `make
+handoff` wrote the hand-off files. Release 1.0 (commit `8aff1cc`, tag
+`v1.0`, run 014) misses the hit latency bound after tap back-pressure and
+is superseded.
 
 **RTL freeze** is declared at commit `47acce1`. Since then the RTL has
-changed once, in commit `787dcd7`, with the failing test `make
-hit-latency-misses` as its reason (design review notes, After the RTL
-freeze, F1). Any other RTL change needs a reason from a report, a review
-finding or a failing test. The outline fixed with it is
-220.644 x 182.250 um (1.21:1, 40,212 um2), derived in the plan's Floorplan
-section, and it is a goal of the top's sign-off run.
+changed twice, each with a failing test as its reason (design review
+notes, After the RTL freeze): commit `787dcd7` (`make hit-latency-misses`,
+F1) and commit `5290182` (bench run `stall_backlog`, F2). Any other RTL
+change needs a reason from a report, a review finding or a failing test.
+The outline fixed with it is 220.644 x 182.250 um (1.21:1, 40,212 um2),
+derived in the plan's Floorplan section, and it is a goal of the top's
+sign-off run.
 
 ## Targets and results
 
-Figures come from run 016, the sign-off of the fixed RTL (layout scripts
-of commit `b9d5f7c`; the top's figures from its second layout), except where a row names another source. Release
-1.0's figures (run 014, commit `8aff1cc`) are in its record. The run records are in
-`runs/`.
+Figures come from run 018, the clean build and sign-off of release 1.1,
+except where a row names another source. Release 1.0's figures (run 014)
+are in its record. The run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +35.6, cmap +29.8, top +33.2 ps | run 016, sign-off |
-| Hold at FF, both modes | slack >= 0 | lane +12.4, cmap +8.2, top +5.1 ps | run 016, sign-off |
-| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +13.5 ps (SS), hold +10.0 ps (FF); shift: +1447.1 and +21.7 ps (SS), hold +5.1 ps (FF) | run 016, own flat timing |
-| Port registers against the flat mean | within 30 ps | every port group within 19.7 ps at SS and 11.6 ps at FF | run 016, own flat timing |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +35.6, cmap +24.4, top +33.4 ps | sign-off |
+| Hold at FF, both modes | slack >= 0 | lane +12.4, cmap +10.0, top +6.9 ps | sign-off |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +18.0 ps (SS), hold +7.3 ps (FF); shift: setup +1365.1 ps (SS), hold +6.9 ps (FF) | own flat timing |
+| Port registers against the flat mean | within 30 ps | every port group within 16.4 ps at SS and 12.9 ps at FF | own flat timing |
 | Throughput | 4.5 Gpixels/s | 4.5045 (4,000 pixels per 1,000 cycles) | workload run, top's goals |
-| Quad to tap on a hit | at most 15 cycles | 15, the worst over the signed-off runs that time all-hit quads (10 on the workload); 12 to 14 in the nine cases of `make hit-latency-misses`, which release 1.0 missed with 16 to 22 | top's goals, run 016; own listed cases |
+| Quad to tap on a hit | at most 15 cycles | 15, the worst over the signed-off runs that time all-hit quads (10 on the workload); at most 15 in the 12 cases of `make hit-latency-misses` (release 1.0 missed 9 of them with 16 to 22, and the limit of 9 missed `stall_backlog` with 16); 15 at worst over 1,200 sweep runs | top's goals; own listed cases; run 017 |
 | Outline | near 1.2:1, fixed at RTL freeze | 220.644 x 182.250 um, 1.21:1, 40,212 um2 | plan, Floorplan; top's goals |
-| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 62,396 synthesized (lane 7,970 x 4, cmap 26,972, top 3,544); 83,538 routed with repair buffers, clock trees and taps (lane 10,453 x 4, cmap 36,208, top 5,518) | run 016 |
-| Partition utilization | 56% | placed lane 56.7%, cmap 57.3%; routed 62.1% and 63.7% | own floorplan and utilization checks |
+| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 62,393 synthesized (lane 7,970 x 4, cmap 27,008, top 3,505); 83,915 routed with repair buffers, clock trees and taps (lane 10,453 x 4, cmap 36,614, top 5,489) | sign-off, own SLVT check |
+| Partition utilization | 56% | placed lane 56.7%, cmap 57.2%; routed 62.1% and 63.9% | own floorplan and utilization checks |
 | Channels, sensor halo, pin sides, orientation | at most 10 um, halo free | 0 faults at every level, the top as routed | own floorplan check |
-| SLVT share | at most 35% | lane 2.6%, cmap 11.2%, top 1.7% | own SLVT check |
-| Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | lane 0.34%, cmap 0.38%, top 1.07% (VSS) and 0.86% (VDD), VDD_SNS 0.18% | run 016, sign-off |
-| Power on the workload | | 31.73 mW over all levels | run 016, top's sign-off |
+| SLVT share | at most 35% | lane 2.6%, cmap 6.0%, top 2.8% | own SLVT check |
+| Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | lane 0.34%, cmap 0.26%, top 1.02% (VSS) and 0.82% (VDD), VDD_SNS 0.18% | sign-off |
+| Power on the workload | | 31.08 mW over all levels | top's sign-off |
 | SRAM power | 3 mW (256-word), 4 mW (1R1W) | at most 0.205 mW (256-word), 0.213 mW (1R1W) | own SRAM power check on the workload |
 | Scan | every chain shifts | 4 chains a partition, 24 at the top, all pass | own scan shift simulation |
 | Reset from an unknown state | no control output unknown | passes, 3,070 samples | own four-state simulation |
