@@ -59,7 +59,7 @@ are in its record. The run records are in `runs/`.
 | SRAM power | 3 mW (256-word), 4 mW (1R1W) | at most 0.205 mW (256-word), 0.213 mW (1R1W) | own SRAM power check on the workload |
 | Scan | every chain shifts | 4 chains a partition, 24 at the top, all pass | own scan shift simulation |
 | Reset from an unknown state | no control output unknown | passes, 3,070 samples | own four-state simulation |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; lane 30/30 and 20/20, cmap 30/30 and 18/20, top 30/30 and 19/20 | run 016, sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; lane 29/30 and 20/20 (mutant 9, see open items), cmap 30/30 and 18/20, top 30/30 and 19/20 | sign-off |
 
 ## Open items
 
