@@ -64,17 +64,40 @@ $(foreach number,$(MUTANT_TESTS),$(eval $(call mutant_test_rules,$(number))))
 mutant-tests: $(addprefix mutant-test-,$(MUTANT_TESTS))
 
 # Invariant behind cmap mutant 104, by k-induction on the RTL with its clock
-# gates made enables. Only a proof exits 0; the prover's exit 4 is no answer.
+# gates made enables, and a cover of the mutant's case. Only a proof with the
+# cover reached exits 0; the prover's exit 4 is no answer.
 PROOF_DIR = $(BUILD)/proofs/mutant_104
 PROOF_RTL := rtl/ktex_pkg.sv rtl/ktex_cmap.sv rtl/ktex_cmap_admit.sv rtl/ktex_cmap_bank.sv \
   rtl/ktex_cmap_channel.sv rtl/ktex_cmap_fill.sv rtl/ktex_cmap_mshr.sv rtl/ktex_cmap_skid.sv \
   rtl/ktex_sram_256x64.sv rtl/ktex_sram_256x32.sv rtl/ktex_clock_gate.sv
 
+# $(call prepare_proof,DIR)
+define prepare_proof
+rm -rf $(1)
+mkdir -p $(1)
+python3 tests/proofs/ungate.py $(1)/rtl $(PROOF_RTL)
+cp tests/proofs/mshr_accept.sby tests/proofs/mshr_accept.sv tests/proofs/black_boxes.sv $(1)/
+endef
+
 .PHONY: prove-mutant-104
 prove-mutant-104:
-	rm -rf $(PROOF_DIR)
-	mkdir -p $(PROOF_DIR)
-	python3 tests/proofs/ungate.py $(PROOF_DIR)/rtl $(PROOF_RTL)
-	cp tests/proofs/mshr_accept.sby tests/proofs/mshr_accept.sv tests/proofs/black_boxes.sv $(PROOF_DIR)/
+	$(call prepare_proof,$(PROOF_DIR))
 	cd $(PROOF_DIR) && TMPDIR=/tmp sby -f mshr_accept.sby > sby.log 2>&1; status=$$?; \
-	  grep -E 'failed assertion|returned|DONE' sby.log; echo "mutant 104 invariant: sby exit $$status"; exit $$status
+	  grep -E 'failed assertion|cover statement|returned|DONE' sby.log; echo "mutant 104 invariant: sby exit $$status"; exit $$status
+
+# The same job on a copy whose admission takes a quad on a count of 7
+# instead of 8. It passes only if the prover finds a failing trace.
+PROOF_BAD_DIR = $(BUILD)/proofs/mutant_104_bad
+
+.PHONY: prove-mutant-104-bad
+prove-mutant-104-bad:
+	$(call prepare_proof,$(PROOF_BAD_DIR))
+	test "$$(grep -c -F ">= 7'd8) mshrs_ok_accept" $(PROOF_BAD_DIR)/rtl/ktex_cmap_mshr.sv)" = 1
+	sed -i "s/>= 7'd8) mshrs_ok_accept/>= 7'd7) mshrs_ok_accept/" $(PROOF_BAD_DIR)/rtl/ktex_cmap_mshr.sv
+	cd $(PROOF_BAD_DIR) && TMPDIR=/tmp sby -f mshr_accept.sby > sby.log 2>&1; status=$$?; \
+	  grep -E 'failed assertion|cover statement|returned|DONE' sby.log; \
+	  if [ $$status -eq 2 ] && grep -q 'failed assertion' sby.log; then \
+	    echo "mutant 104 invariant, bad input: refuted (sby exit $$status)"; \
+	  else \
+	    echo "mutant 104 invariant, bad input: not refuted (sby exit $$status)"; exit 1; \
+	  fi
