@@ -71,3 +71,4 @@ ImageMagick before they are committed.
    018, ktex_top, make signoff FAIL (record of power only), +33.4, 0, +6.9, , 0, 5489, 760.2, 018_release_1_1
    018, ktex_top, release 1.1 PASS (3 of 3 faults), +33.4, 0, +6.9, , 0, 5489, 760.2, 018_release_1_1
    018, ktex_top, flat timing PASS (release 1.1), +18.0, , +6.9, , , , , 018_release_1_1
+   019, ktex_cmap, "proof of the invariant behind mutant 104 PASS (1-inductive)", , , , , , , , 019_mutant_104_proof
