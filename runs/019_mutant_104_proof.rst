@@ -132,6 +132,7 @@ Not covered
   reading the RTL, as above. The mutant is taken as
   ``tests/cases/cmap_mutant.sh`` writes it. Sign-off draws it in synthesized
   logic.
-- The proof is not part of ``make ci``. Sign-off and
-  ``make equiv-mutant-104`` were not run again, so sign-off's survivor
-  count is unchanged.
+- Sign-off and ``make equiv-mutant-104`` were not run again, so
+  sign-off's survivor count is unchanged. ``make ci`` now runs both
+  ``prove-mutant-104`` and ``prove-mutant-104-bad``, which adds about
+  a minute and a half.

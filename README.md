@@ -73,15 +73,19 @@ are in its record. The run records are in `runs/`.
   all three runs on a loaded machine, so the setting is not used. No own
   check stands in, since the verdict only moves between two passing
   figures.
-- Surviving mutants: in the cmap, 100 (a bank's last-line shortcut turned
-  off) and 104 (an admission term that never decides), both argued
-  equivalent, with proofs that did not pass (`make equiv-mutant-100` finds
-  a difference at the SRAM's enable pin, since macros are compared at
-  their pins; `make equiv-mutant-104` and `make prove-mutant-104` give no
-  answer); at the top, 91 (bit 25 of the FILLS counter), which needs 2^25
+- Surviving mutants of sign-off's draw: in the cmap, 100 (a bank's
+  last-line shortcut turned off) and 104 (an admission term that never
+  decides); at the top, 91 (bit 25 of the FILLS counter), which needs 2^25
   fills. `make mutant-tests` catches 91 and 100 in RTL simulation with a
   checker bound into the bench; the sign-off bench may not reach inside
-  the design, so they survive there.
+  the design, so they survive there. Mutant 100 is argued equivalent
+  (`make equiv-mutant-100` finds a difference at the SRAM's enable pin,
+  since macros are compared at their pins). For 104, `make
+  prove-mutant-104` (in CI, run 019) proves by k-induction that the term
+  is true whenever it is read, on the cmap RTL with clock gates made
+  enables, SRAMs as free shells and `scan_en` at 0; the last step to
+  equivalence is by reading the RTL, and the ungated copy was not checked
+  against the gated RTL. `make equiv-mutant-104` gives no answer.
 - The hit latency bound rests on the derivation in the plan (Latency
   budget), the protocol model `work` (`make model`) and bench runs. The
   model is cut down to stay within its time-out: pixels cost 1 or 8
@@ -122,7 +126,7 @@ are in its record. The run records are in `runs/`.
 ## Building and checking
 
 The project needs the sign-off command `signoff`, OpenROAD-flow-scripts
-with the ASAP7 platform, OpenROAD, Verilator, and the synthesis, layout,
+with the ASAP7 platform, OpenROAD, Verilator, SymbiYosys with Yices (the mutant 104 proof), and the synthesis, layout,
 simulation and equivalence tools described in `tools/README.rst`, which
 also says which tool runs each step.
 
