@@ -8,7 +8,9 @@ analog team's sensor. The chip sees only the pins and supply pins below,
 and what the ports do is in the interface specification.
 
 Figures come from run 018, the clean build and sign-off of release 1.1,
-unless a table or paragraph names another source. Each figure is
+unless a table or paragraph names another source. Run 020, the clean
+``make signoff`` of the release commit, gave the same layouts and the same
+figures. Each figure is
 given once, in a table, so that a later run can replace it in one place.
 
 Outline and orientation

@@ -72,3 +72,7 @@ ImageMagick before they are committed.
    018, ktex_top, release 1.1 PASS (3 of 3 faults), +33.4, 0, +6.9, , 0, 5489, 760.2, 018_release_1_1
    018, ktex_top, flat timing PASS (release 1.1), +18.0, , +6.9, , , , , 018_release_1_1
    019, ktex_cmap, "proof of the invariant behind mutant 104 PASS (1-inductive)", , , , , , , , 019_mutant_104_proof
+   020, ktex_lane, make signoff PASS (release 1.1 commit), +35.6, 0, +12.4, , 0, 10453, 1689.5, 020_release_1_1_signoff
+   020, ktex_cmap, make signoff PASS (release 1.1 commit), +24.4, 0, +10.0, , 0, 36614, 5556.2, 020_release_1_1_signoff
+   020, ktex_top, make signoff PASS (release 1.1 commit), +33.4, 0, +6.9, , 0, 5489, 760.2, 020_release_1_1_signoff
+   020, ktex_top, flat timing PASS (release 1.1 commit), +18.0, , +6.9, , , , , 020_release_1_1_signoff

@@ -11,20 +11,20 @@ analog team's thermal and droop sensor.
 
 ![Routed top level](runs/ktex_top_routed.png)
 
-**Status: release 1.1 is commit `2254409` (tag `v1.1`, run 018).** It
-carries the fixes of the hit latency bound (design review, F1 and F2):
-every all-hit quad reaches its first tap within 15 cycles in every bench
-run and sweep made, and the plan derives the bound term by term. From a
-clean checkout, `make signoff` built every level and passed every own
-check, flat timing in both modes at SS and FF included, and the lane and
-the cmap passed sign-off. The top failed one item there, its recorded
-power (31.08 mW against 31.73 mW kept from run 016, 2.05% off with 2%
-allowed); the figure was recorded from that build and the top then passed
-its release run. The lane, the cmap and the top each passed a whole
-`signoff run --release` with every deliberate fault caught, and `make
-handoff` wrote the hand-off files. Release 1.0 (commit `8aff1cc`, tag
-`v1.0`, run 014) misses the hit latency bound after tap back-pressure and
-is superseded.
+**Status: release 1.1 is commit `2254409` (tag `v1.1`), signed off at
+every level.** It carries the fixes of the hit latency bound (design
+review, F1 and F2): every all-hit quad reaches its first tap within 15
+cycles in every bench run and sweep made, and the plan derives the bound
+term by term. A clean checkout of the release commit ran `make signoff`
+to exit 0 (run 020): SIGNOFF PASS at the lane, the cmap and the top, and
+every own check passing, flat timing in both modes at SS and FF included.
+Its layouts are byte-equal to those of run 018, where the lane, the cmap
+and the top each passed a whole `signoff run --release` with every
+deliberate fault caught, `make handoff` wrote the hand-off files, and the
+extra DRC draws were clean. (Run 018's own `make signoff`, on the build
+of `845eac7`, had failed only the top's recorded power, which `2254409`
+renews.) Release 1.0 (commit `8aff1cc`, tag `v1.0`, run 014) misses the
+hit latency bound after tap back-pressure and is superseded.
 
 **RTL freeze** is declared at commit `47acce1`. Since then the RTL has
 changed twice, each with a failing test as its reason (design review
@@ -37,8 +37,8 @@ sign-off run.
 
 ## Targets and results
 
-Figures come from run 018, the clean build and sign-off of release 1.1,
-except where a row names another source. Release 1.0's figures (run 014)
+Figures come from run 020, the clean `make signoff` of release 1.1, and
+equal run 018's, except where a row names another source. Release 1.0's figures (run 014)
 are in its record. The run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
@@ -70,7 +70,9 @@ are in its record. The run records are in `runs/`.
   tool: the configuration's `patience` setting, which multiplies the tools'
   time-outs, does not reach that limit. At `patience` 1, 3 and 10 the
   proof's command line kept `prlimit --cpu=9`, and mutant 9 survived in
-  all three runs on a loaded machine, so the setting is not used. No own
+  all three runs on a loaded machine, so the setting is not used. Tried
+  again with sign-off 1.6d at `patience` 3 (run 020): the limit stayed at
+  9 s and mutant 9 survived, as it did in run 020's own draw. No own
   check stands in, since the verdict only moves between two passing
   figures.
 - Surviving mutants of sign-off's draw: in the cmap, 100 (a bank's
