@@ -126,8 +126,9 @@ Not covered
 - ``scan_en`` is held at 0 and the first cycle is in reset. Reset is free
   after that.
 - The proof runs on the copy in which ``tests/proofs/ungate.py`` turns each
-  gated block into an enabled one. That this copy behaves like the gated
-  RTL was not checked.
+  gated block into an enabled one. The copy was later proved equal to the
+  gated RTL in functional mode from a reset (The ungated copy, below), but
+  not in scan mode.
 - The step from the assertion to the mutant's equivalence is made by
   reading the RTL, as above. The mutant is taken as
   ``tests/cases/cmap_mutant.sh`` writes it. Sign-off draws it in synthesized
@@ -136,3 +137,73 @@ Not covered
   sign-off's survivor count is unchanged. ``make ci`` now runs both
   ``prove-mutant-104`` and ``prove-mutant-104-bad``, which adds about
   a minute and a half.
+
+The ungated copy
+----------------
+
+``make check-ungate`` compares the gated cmap RTL with the copy that
+``tests/proofs/ungate.py`` writes, using the equivalence checker. The gated
+RTL is the first design, with each clock gate read from the kit's Liberty
+as a latch that follows the enable while the clock is low and an AND that
+passes the clock. This is also how our simulation model of the cell behaves.
+The copy is the second design. The checker takes word-level cells only in
+the first design, so the copy's reference is taken down to Yosys's gate
+cells, and the x that a part select leaves on bits it never selects is tied
+to 0 there. ``scan_en`` is held at 0 and ``rst_core_n`` is low in the first
+cycle and free after it, as in the proof. From then on every output and
+every pin of the eight SRAM macros must agree in every cycle. The macros
+are boxes, and their read data is free and the same in both designs.
+Registers are matched by the checker itself, not by name.
+
+The job passes. It compares 432 outputs and 472 macro pins. The gated RTL
+has 6964 stored bits and the copy 6896, and the 68 more are the latches of
+the gates that the copy turns into enables. The checker's lines are in the
+tool layer's log excerpts (Ungated copy of the mutant 104 proof).
+
+We first tried a miter for the open prover in its multiclock mode, with
+both copies side by side, every register of one asserted equal to its twin,
+the gates' latches modelled and the clock free. It gave no answer. The
+model has 25,534 latches and 258,031 AND gates after the clocks are turned
+into logic. Base case and induction both stalled in the solver until a
+15-minute time-out (base case at step 1, induction at step 3). PDR timed
+out on the property in its first frames, and ABC's signal correspondence
+gave nothing in 5 minutes, so we stopped those runs.
+
+.. csv-table::
+   :header: Job, Exit, Result, Time
+
+   "prover miter, k-induction, depth 4", none, "stopped by a 900 s time-out in the solver", 900 s
+   "prover miter, PDR", none, "stopped by hand, time-outs in frames 1 and 2", under 2 min
+   "prover miter, signal correspondence", none, "stopped by a 300 s time-out", 300 s
+   "``make check-ungate``", 0, "equivalent after the reset", 19 s
+
+These were the bad inputs.
+
+.. csv-table::
+   :header: Bad input, Exit, Result, Time
+
+   "each lane's message register loads on the inverse of its enable (``make check-ungate-bad``)", 1, "differs at ``lane0_pix_data[13]``", 57 s
+   "every block of the copy loads on the inverse of its enable, through ``make check-ungate``", 1, "differs at a write data pin of bank 0's data SRAM", 58 s
+   "the skid head register drops ``|| !rst_n``, with a 600 s budget", 2, "no answer, budget used up", 524 s
+
+``make check-ungate-bad`` passes only where the checker reports a
+difference. With every enable inverted, ``make check-ungate`` failed as it
+should, and make exited 2. The dropped reset term gave no answer rather than
+a difference. In reset the real gate is open, so the head register loads
+whatever the skid offers, while the faulty copy keeps its power-up value.
+Its contents count only while ``head_valid`` is set, which takes a load,
+so the two may well never differ at an output, but this was not decided. Each check ran on two
+threads.
+
+Not covered by this check:
+
+- Scan mode. With ``scan_en`` at 1 the gates open in every cycle, which
+  the copy does not model, and the proof does not need it.
+- Timing of the gates. The latch is a zero-delay model, and glitches and
+  clock crossings are not judged.
+- The macros' contents, which are boxes here as in the proof.
+- The front ends. The prover reads the copy with its own SystemVerilog
+  reader, while the checker reads a reference of it written by synthesis
+  and taken down to gate cells by Yosys. That these readings agree, and the
+  lowering itself, were not checked.
+- States before the reset. Both designs start from the reset cycle.
