@@ -134,9 +134,9 @@ Not covered
   ``tests/cases/cmap_mutant.sh`` writes it. Sign-off draws it in synthesized
   logic.
 - Sign-off and ``make equiv-mutant-104`` were not run again, so
-  sign-off's survivor count is unchanged. ``make ci`` now runs both
-  ``prove-mutant-104`` and ``prove-mutant-104-bad``, which adds about
-  a minute and a half.
+  sign-off's survivor count is unchanged. ``make ci`` now runs
+  ``prove-mutant-104``, ``prove-mutant-104-bad``, ``check-ungate`` and
+  ``check-ungate-bad``, which adds about two and a half minutes.
 
 The ungated copy
 ----------------

@@ -85,9 +85,10 @@ are in its record. The run records are in `runs/`.
   since macros are compared at their pins). For 104, `make
   prove-mutant-104` (in CI, run 019) proves by k-induction that the term
   is true whenever it is read, on the cmap RTL with clock gates made
-  enables, SRAMs as free shells and `scan_en` at 0; the last step to
-  equivalence is by reading the RTL, and the ungated copy was not checked
-  against the gated RTL. `make equiv-mutant-104` gives no answer.
+  enables, SRAMs as free shells and `scan_en` at 0, and `make
+  check-ungate` (in CI) proves that copy equal to the gated RTL after a
+  reset in functional mode; the last step to equivalence is by reading
+  the RTL. `make equiv-mutant-104` gives no answer.
 - The hit latency bound rests on the derivation in the plan (Latency
   budget), the protocol model `work` (`make model`) and bench runs. The
   model is cut down to stay within its time-out: pixels cost 1 or 8
