@@ -90,6 +90,28 @@ build). The scan rule's proof for mutant 9 still ran under ``prlimit
 and 10, and mutant 9 survived. In this run's own draw, on a quieter
 machine, it survived as well. The open item stays as it was.
 
+More DRC draws
+--------------
+
+While this run and the checks above went on, more draws with other seeds
+ran on the build of ``main`` (``signoff run ... --only drc --seed N``, each
+with its own ``--out``). Its DEF files are byte-equal to this run's and its
+GDS files equal record for record apart from the date records. Every draw
+passed with no marker. ``scripts/drc_windows.py`` counts the distinct
+windows over this run's default draw and every seed so far.
+
+.. csv-table::
+   :header: Level, Seeds besides the default, Windows a draw, Distinct windows covered, Run 018
+
+   ktex_lane, "3 to 11", 36, 44 of 45, 43 of 45
+   ktex_cmap, "3 to 16", 36, 114 of 160, 101 of 160
+   ktex_top, "3 to 14", 88, 330 of 437, 269 of 437
+
+Each new seed added fewer windows than the one before (the cmap's seeds 15
+and 16 one each, the lane's 7 to 11 none), so the draws do not spread
+evenly over the die, and more seeds are a slow way to the rest. Windows
+outside every draw have not been run through the deck.
+
 Not run
 -------
 

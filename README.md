@@ -105,9 +105,10 @@ are in its record. The run records are in `runs/`.
   workload's 4,000 pixels per 1,000 cycles did not change.
 - Shift mode entered with a pixel in the expander was reviewed by trace
   only; the interface specification now asks for a reset after scan mode.
-- The DRC deck runs on a sample of windows at every level. The draws made
-  on this release's layouts are listed in its record; windows outside them
-  have not been run through the deck.
+- The DRC deck runs on a sample of windows at every level. Draws with
+  other seeds on this release's layouts, all clean, cover lane 44 of 45,
+  cmap 114 of 160 and top 330 of 437 windows (runs 018 and 020);
+  windows outside them have not been run through the deck.
 - An interrupted top build once resumed from a placement made before its
   script had changed, because a stage stamp had been written ahead of its
   stage; removing the top's stamps rebuilt it. Clean builds are not
