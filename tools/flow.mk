@@ -61,7 +61,7 @@ rtl_copy = $(addprefix $(BUILD)/$(1)/synth/rtl/,$(notdir $(RTL_FILES_$(1))))
 # and sensor blockage follow the lane's outline, of which only the size counts.
 floorplan_inputs = constraints/$(1)_* flow/common/common.mk flow/common/pre_floorplan.tcl \
   flow/common/dont_use.tcl flow/common/outline.tcl flow/common/scan_swap.tcl flow/common/keep_out.tcl \
-  flow/common/channel.tcl flow/common/macro_util.tcl flow/common/taps.tcl flow/common/pdn.tcl \
+  flow/common/channel.tcl flow/common/macro_util.tcl flow/common/taps.tcl flow/common/pdn.tcl flow/common/spares.tcl \
   flow/$(1)/config.mk flow/$(1)/floorplan.tcl flow/$(1)/macros.tcl
 floorplan_text_ktex_cmap = $(shell grep -m1 -h SIZE $(BUILD)/ktex_lane/views/ktex_lane.lef 2>/dev/null)
 floorplan_after_ktex_cmap = $(BUILD)/ktex_lane/views/ktex_lane.lef
