@@ -51,7 +51,7 @@ ci-early: place-ktex_lane place-ktex_cmap views-ktex_lane views-ktex_cmap place-
 	done
 
 .PHONY: ci
-ci: ci-function mutant-tests prove-mutant-104 prove-mutant-104-bad check-ungate check-ungate-bad hit-latency-misses work-estimate ci-flow equiv-lane ci-early check-floorplan-ktex_lane check-floorplan-ktex_cmap check-floorplan-ktex_top
+ci: ci-function mutant-tests prove-mutant-104 prove-mutant-104-bad check-ungate check-ungate-bad hit-latency-misses work-estimate ci-flow equiv-lane ci-early check-floorplan-ktex_lane check-floorplan-ktex_cmap check-floorplan-ktex_top check-spares-bad
 
 # Every level from a clean checkout to GDS, sign-off of each level
 # (partitions first, since the top's levels check reads their runs), then

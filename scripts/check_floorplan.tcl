@@ -463,6 +463,158 @@ if {![llength $flops]} {
     puts "scan: $chains chains, [dict size $on_chain] flops"
 }
 
+# spare cells: islands, mix, ties, places and reach
+proc base_name {master} {
+    regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}
+}
+
+set wanted_mixes {}
+foreach {kind key} {core KTEX_SPARE_MIX port KTEX_SPARE_PORT_MIX} {
+    set wanted {}
+    if {[dict exists $settings $key]} {
+        foreach {name count} [dict get $settings $key] {
+            dict set wanted $name $count
+        }
+    }
+    dict set wanted_mixes $kind $wanted
+}
+set islands {}
+set registers {}
+foreach inst $cells {
+    set name [$inst getName]
+    if {[regexp {^spare_(p?[0-9]+)_} $name -> island]} {
+        dict lappend islands $island $inst
+    } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend registers $inst
+    }
+}
+set spare_clock [dict get $settings KTEX_SPARE_CLOCK]
+set core_islands [llength [lsearch -all -regexp [dict keys $islands] {^[0-9]+$}]]
+set port_islands [expr {[dict size $islands] - $core_islands}]
+set wanted_port [expr {[dict exists $settings KTEX_SPARE_PORT_ISLANDS] ? [dict get $settings KTEX_SPARE_PORT_ISLANDS] : 0}]
+if {$core_islands != [dict get $settings KTEX_SPARE_ISLANDS] || $port_islands != $wanted_port} {
+    lappend faults "$core_islands spare islands and $port_islands in port rows, the flow places [dict get $settings KTEX_SPARE_ISLANDS] and $wanted_port"
+}
+
+# Repeater space of the top: the channel between a partition and those above it
+set channels {}
+foreach lower $partitions {
+    lassign [lindex $lower 1] lx0 ly0 lx1 ly1
+    set above {}
+    foreach upper $partitions {
+        lassign [lindex $upper 1] ux0 uy0 ux1 uy1
+        if {$uy0 < $ly1 || $uy0 - $ly1 > 10.5 || min($lx1, $ux1) <= max($lx0, $ux0)} continue
+        lappend above [lindex $upper 1]
+    }
+    if {![llength $above]} continue
+    set x0 [tcl::mathfunc::min {*}[lmap box $above {lindex $box 0}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $above {lindex $box 2}]]
+    set y1 [tcl::mathfunc::min {*}[lmap box $above {lindex $box 1}]]
+    lappend channels [list [expr {max($lx0, $x0)}] $ly1 [expr {min($lx1, $x1)}] $y1]
+}
+
+set centres {}
+set spare_count 0
+dict for {island members} $islands {
+    set mix {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+        dict incr mix [base_name [$inst getMaster]]
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        set sum_x [expr {$sum_x + ($x0 + $x1) / 2}]
+        set sum_y [expr {$sum_y + ($y0 + $y1) / 2}]
+        incr spare_count
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend faults "spare [$inst getName] is not fixed"
+        }
+        foreach area $channels {
+            if {[overlaps [list $x0 $y0 $x1 $y1] $area]} {
+                lappend faults "spare [$inst getName] lies in the channel between partitions"
+            }
+        }
+
+        # inputs from the island's own tie cells, outputs open
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+            set net [$iterm getNet]
+            set pin [$mterm getName]
+            if {[$iterm isOutputSignal]} {
+                if {[string match TIE* [base_name [$inst getMaster]]]} continue
+                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    lappend faults "spare [$inst getName]/$pin drives [$net getName]"
+                }
+                continue
+            }
+            if {$pin eq "CLK"} {
+                if {[clock_root $inst] ne $spare_clock} {
+                    lappend faults "spare [$inst getName]/CLK is not on $spare_clock"
+                }
+                continue
+            }
+            set tie [expr {$pin in {SETN RESETN} ? "TIEHIx1" : "TIELOx1"}]
+            set driver ""
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    }
+                }
+            }
+            if {$driver eq "" || [base_name [$driver getMaster]] ne $tie
+                || ![string match spare_${island}_* [$driver getName]]} {
+                lappend faults "spare [$inst getName]/$pin is not tied by its island's $tie"
+            }
+        }
+    }
+    set wanted_mix [dict get $wanted_mixes [expr {[string match p* $island] ? "port" : "core"}]]
+    if {[lsort -stride 2 $mix] ne [lsort -stride 2 $wanted_mix]} {
+        lappend faults "spare island $island holds [lsort -stride 2 $mix], the flow places [lsort -stride 2 $wanted_mix]"
+    }
+    set centre_y [expr {$sum_y / [llength $members]}]
+    lappend centres [list [expr {$sum_x / [llength $members]}] $centre_y]
+    if {[string match p* $island] && [llength $partitions]} {
+        set low [tcl::mathfunc::min {*}[lmap item $partitions {lindex $item 1 1}]]
+        set high [tcl::mathfunc::max {*}[lmap item $partitions {lindex $item 1 3}]]
+        if {$centre_y > $low && $centre_y < $high} {
+            lappend faults "spare island $island is not in a port row"
+        }
+    }
+}
+
+# every register of the level within reach of an island
+set reach [dict get $settings KTEX_SPARE_REACH]
+set farthest 0.0
+set farthest_name ""
+set beyond 0
+foreach inst $registers {
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set nearest ""
+    foreach centre $centres {
+        set gap [expr {hypot(($x0 + $x1) / 2 - [lindex $centre 0], ($y0 + $y1) / 2 - [lindex $centre 1])}]
+        if {$nearest eq "" || $gap < $nearest} {
+            set nearest $gap
+        }
+    }
+    if {$nearest eq ""} break
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_name [$inst getName]
+    }
+    if {$nearest > $reach} {
+        incr beyond
+        if {$beyond <= 3} {
+            lappend faults [format "register %s is %.1f um from the nearest spare island, above %s" [$inst getName] $nearest $reach]
+        }
+    }
+}
+if {$beyond > 3} {
+    lappend faults "and [expr {$beyond - 3}] more registers beyond $reach um of a spare island"
+}
+puts [format "spares: %d islands, %d cells, farthest register %.1f um from an island (%s), reach %s um" \
+    [dict size $islands] $spare_count $farthest $farthest_name $reach]
+
 foreach note $notes {
     puts "note: $note"
 }

@@ -29,6 +29,12 @@ export MACRO_ROWS_HALO_X = $(KTEX_MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(KTEX_MACRO_HALO)
 export TAPCELL_TCL = flow/common/taps.tcl
 export PDN_TCL = flow/common/pdn.tcl
+
+# Spare cell islands after the grid (plan, Spare cells): one island's cells
+# and copies, without the Vt suffix
+export POST_PDN_TCL = flow/common/spares.tcl
+export KTEX_SPARE_CLOCK = clk_core
+export KTEX_SPARE_MIX = TIEHIx1 1 TIELOx1 1 INVx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1 DFFHQNx1 2 DFFASRHQNx1 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M4

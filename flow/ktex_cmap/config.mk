@@ -14,6 +14,10 @@ export KTEX_WIDTH = 194.35
 export MACRO_PLACEMENT_TCL = flow/ktex_cmap/macros.tcl
 export PRE_IO_PLACEMENT_TCL = flow/ktex_cmap/pins.tcl
 
+# spare cells
+export KTEX_SPARE_REACH = 20
+export KTEX_SPARE_ISLANDS = 36
+
 # placement
 export PLACE_DENSITY = 0.64
 export KTEX_M5_PITCH = 2.7

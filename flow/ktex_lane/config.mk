@@ -14,6 +14,10 @@ export KTEX_WIDTH = 47.5
 export MACRO_PLACEMENT_TCL = flow/ktex_lane/macros.tcl
 export PRE_IO_PLACEMENT_TCL = flow/ktex_lane/pins.tcl
 
+# spare cells
+export KTEX_SPARE_REACH = 20
+export KTEX_SPARE_ISLANDS = 10
+
 # placement
 export PLACE_DENSITY = 0.64
 

@@ -24,6 +24,15 @@ export TAPCELL_TCL = flow/ktex_top/tapcell.tcl
 export PDN_TCL = flow/ktex_top/pdn.tcl
 export POST_PDN_TCL = flow/ktex_top/post_pdn.tcl
 
+# Spare cells: islands with more flops for the register file's fields and
+# status bits over the top's own logic, and islands of gates in the port rows
+export KTEX_SPARE_ISLANDS = 4
+export KTEX_SPARE_MIX = TIEHIx1 1 TIELOx1 1 INVx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1 DFFHQNx1 3 DFFASRHQNx1 2
+export KTEX_SPARE_PORT_ISLANDS = 2
+export KTEX_SPARE_PORT_MIX = TIELOx1 1 INVx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1
+export KTEX_SPARE_REACH = 90
+export KTEX_SPARE_MIX = TIEHIx1 1 TIELOx1 1 INVx2 2 NAND2x1 2 NOR2x1 2 AOI22x1 1 OAI22x1 1 XOR2x1 1 AO22x1 1 DFFHQNx1 3 DFFASRHQNx1 2
+
 # placement, with the top's own scan chains after global placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = flow/ktex_top/post_global_place.tcl

@@ -10,3 +10,6 @@ pdngen -reset
 source $::env(PDN_TCL)
 pdngen
 source flow/ktex_top/supply_pins.tcl
+
+# spare cells
+source flow/common/spares.tcl

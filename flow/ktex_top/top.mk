@@ -31,7 +31,7 @@ top_orfs = $(call orfs,ktex_top) DONT_USE_CELLS='$$(KTEX_DONT_USE)'
 TOP_PICTURE = cd $(BUILD)/ktex_top && QT_QPA_PLATFORM=offscreen KTEX_LEFS="$(abspath $(TOP_VIEWS))" FLOW_HOME=$(FLOW_HOME)
 TOP_GDS := $(BUILD)/ktex_lane/final.gds $(BUILD)/ktex_cmap/final.gds
 top_floorplan_inputs := constraints/ktex_top_* flow/common/common.mk flow/common/cts.mk flow/common/route.mk \
-  flow/common/scan_swap.tcl flow/common/channel.tcl \
+  flow/common/scan_swap.tcl flow/common/channel.tcl flow/common/spares.tcl \
   $(addprefix flow/ktex_top/,config.mk geometry.tcl outline.tcl pins.tcl floorplan.tcl macros.tcl tapcell.tcl pdn.tcl post_pdn.tcl supply_pins.tcl pin_clearance.tcl)
 top_global_place_inputs := flow/ktex_top/post_global_place.tcl flow/ktex_top/scan_stitch.tcl flow/common/port_buffers.tcl \
   flow/ktex_top/tap_ready_buffers.tcl
@@ -162,6 +162,23 @@ $(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%:
 	CHECK_LEVEL=$* CHECK_DEF=$(call floorplan_def,$*) CHECK_LEFS="$(check_lefs_$*)" FLOW_HOME=$(FLOW_HOME) \
 	  CHECK_PARTITION_DEFS="$(if $(filter ktex_top,$*),$(foreach level,$(PARTITIONS),$(level)=$(call layout_def,$(level))))" \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+
+# Bad inputs of the spare cell checks: the lane's placed layout with one
+# island removed, and with one moved into an SRAM's halo
+.PHONY: check-spares-bad
+check-spares-bad: place-ktex_lane
+	mkdir -p $(CHECKS)/spares
+	for fault in remove move; do \
+	  python3 scripts/spare_faults.py $$fault --def $(BUILD)/ktex_lane/placed.def --out $(CHECKS)/spares/$$fault.def || exit 1; \
+	  CHECK_LEVEL=ktex_lane CHECK_DEF=$(CHECKS)/spares/$$fault.def CHECK_LEFS="$(check_lefs_ktex_lane)" FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(CHECKS)/spares/$$fault.log 2>&1; status=$$?; \
+	  case $$fault in remove) says="[0-9]* spare islands and 0 in port rows, the flow places";; move) says="spare_03_.* lies in .* halo";; esac; \
+	  if [ $$status -ne 0 ] && grep -q "^FAULT: $$says" $(CHECKS)/spares/$$fault.log; then \
+	    echo "spare check, island $$fault: caught (exit $$status)"; \
+	  else \
+	    tail -5 $(CHECKS)/spares/$$fault.log; echo "spare check, island $$fault: not caught (exit $$status)"; exit 1; \
+	  fi; \
+	done
 
 .PHONY: check-slvt
 check-slvt:
