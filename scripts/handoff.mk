@@ -48,6 +48,7 @@ handoff-$(1): final-$(1) views
 	  $(addprefix --lef ,$(BLACK_BOX_LEFS)) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --out $(HANDOFF)/$(1)/$(1).gds
 
 	cp $(addprefix $(BUILD)/views/,$(call view_names,$(1))) $(HANDOFF)/$(1)/
+	python3 scripts/handoff.py spares $(1) $(BUILD)/$(1)/final.def $(HANDOFF)/$(1)/$(1)_spares.txt
 	cat $(BUILD)/$(1)/final.v $(foreach block,$(handoff_blocks_$(1)),$(BUILD)/$(block)/final.v) > $(HANDOFF)/$(1)/$(1).v
 	for corner in SS TT FF; do \
 	  cp $(BUILD)/signoff/$(1)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef || exit 1; \

@@ -207,6 +207,23 @@ def signed(args):
     print(f"signed: {args.level} PASS on {len(args.files)} files")
 
 
+def spares(args):
+    """The level's spare cells as placed in its routed layout."""
+    text = Path(args.def_file).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    found = re.findall(r"^\s*- (spare_\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;",
+                       text, re.M)
+    if not found:
+        fail(f"{args.def_file} holds no spare cells")
+    lines = [f"# Spare cells of {args.level}, from its routed layout (scripts/handoff.py, make handoff).",
+             "# Location is the cell's lower-left corner in um, in the level's own coordinates.",
+             f"{'instance':<28} {'cell':<26} {'x_um':>9} {'y_um':>9} orient"]
+    for name, cell, x, y, orient in sorted(found):
+        lines.append(f"{name:<28} {cell:<26} {int(x) / units:>9.3f} {int(y) / units:>9.3f} {orient}")
+    Path(args.output).write_text("\n".join(lines) + "\n")
+    print(f"spares: {len(found)} cells of {args.level}")
+
+
 def manifest(args):
     """A list of the hand-off's files with their sizes and the commit."""
     folder = Path(args.folder)
@@ -258,6 +275,12 @@ def main():
     step.add_argument("report")
     step.add_argument("files", nargs="+")
     step.set_defaults(run=signed)
+
+    step = steps.add_parser("spares")
+    step.add_argument("level")
+    step.add_argument("def_file")
+    step.add_argument("output")
+    step.set_defaults(run=spares)
 
     step = steps.add_parser("manifest")
     step.add_argument("folder")
