@@ -36,22 +36,66 @@ help:
 LEVELS_ALL := ktex_lane ktex_cmap ktex_top
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-# sign-off's source checks on every level
-.PHONY: ci-function
-ci-function:
+# sign-off's source checks of one level, on CI_FUNCTION_CORES_LEVEL cores
+# (every core that sign-off may use where that is empty)
+.PHONY: ci-function $(addprefix ci-function-,$(LEVELS_ALL))
+ci-function: $(addprefix ci-function-,$(LEVELS_ALL))
+$(addprefix ci-function-,$(LEVELS_ALL)): ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS) $(if $(CI_FUNCTION_CORES_$*),-j $(CI_FUNCTION_CORES_$*)) --out $(BUILD)/ci/$*
+
+# the layouts that the early and floorplan checks read
+.PHONY: ci-placed
+ci-placed: place-ktex_lane place-ktex_cmap views-ktex_lane views-ktex_cmap place-ktex_top
+
+# sign-off's early check on every placed level, on CI_EARLY_CORES cores
+.PHONY: ci-early
+ci-early: ci-placed
 	for level in $(LEVELS_ALL); do \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) --out $(BUILD)/ci/$$level || exit 1; \
+	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def $(if $(CI_EARLY_CORES),-j $(CI_EARLY_CORES)) \
+	    --out $(BUILD)/ci/$$level.early || exit 1; \
 	done
 
-# sign-off's early check on every placed level
-.PHONY: ci-early
-ci-early: place-ktex_lane place-ktex_cmap views-ktex_lane views-ktex_cmap place-ktex_top
-	for level in $(LEVELS_ALL); do \
-	  signoff run signoff/$$level.toml --early $(BUILD)/$$level/placed.def --out $(BUILD)/ci/$$level.early || exit 1; \
-	done
+# CI's jobs. Each job is a make call of its own, which runs its steps one
+# at a time outside the job slots of CI's make unless it is given a -j of its
+# own. Its output goes to its log in CI_LOGS and is printed in one piece,
+# with its time, when it ends. .ci/run starts the jobs side by side and sets
+# the cores of each.
+CI_TESTS := mutant-tests prove-mutant-104 prove-mutant-104-bad check-ungate check-ungate-bad \
+  hit-latency-misses work-estimate
+CI_FLOORPLAN := $(addprefix check-floorplan-,$(LEVELS_ALL))
+CI_JOBS := $(addprefix ci-function-,$(LEVELS_ALL)) ci-flow equiv-lane ci-placed ci-early $(CI_FLOORPLAN) $(CI_TESTS)
+ci_flags = $(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))
+CI_LOGS = $(BUILD)/ci/logs
+
+# The prover takes its processes from make's job slots.
+ci_options_prove-mutant-104 = $(if $(CI_PROOF_JOBS),-j$(CI_PROOF_JOBS))
+ci_options_prove-mutant-104-bad = $(ci_options_prove-mutant-104)
+
+.PHONY: $(addprefix ci-job-,$(CI_JOBS))
+$(addprefix ci-job-,$(CI_JOBS)): ci-job-%:
+	@mkdir -p $(CI_LOGS); echo "ci: $*: started at $$(date +%T)"; start=$$(date +%s); \
+	MAKEFLAGS='$(ci_flags)' $(MAKE) --no-print-directory $(ci_options_$*) $* > $(CI_LOGS)/$*.log 2>&1; \
+	echo "$$? $$start" > $(CI_LOGS)/$*.status
+	@cat $(CI_LOGS)/$*.log; read status start < $(CI_LOGS)/$*.status; \
+	echo "ci: $*: exit $$status after $$(($$(date +%s) - start)) s"; exit $$status
+
+# The layout data is serial: the lane, then the cmap's floorplan on the
+# lane's abstract, then the top on both.
+ci-job-equiv-lane ci-job-ci-placed: ci-job-ci-flow
+ci-job-ci-early $(addprefix ci-job-,$(CI_FLOORPLAN)): ci-job-ci-placed
+
+# $(call in_turn,TARGETS): the targets one after another, also after a failure
+in_turn = $(firstword $(1)) $(foreach target,$(wordlist 2,$(words $(1)),$(1)),.WAIT $(target))
+
+# The cores of the layout's threads hold the layout jobs in turn, then the
+# early checks beside the tests and floorplan checks. The tests wait for the
+# layouts only for their cores, so they run even when a layout fails.
+.PHONY: ci-layout-cores ci-tests
+ci-layout-cores: $(call in_turn,ci-job-ci-flow ci-job-equiv-lane ci-job-ci-placed) .WAIT ci-job-ci-early ci-tests
+ci-tests: $(call in_turn,$(addprefix ci-job-,$(CI_TESTS) $(CI_FLOORPLAN)))
 
 .PHONY: ci
-ci: ci-function mutant-tests prove-mutant-104 prove-mutant-104-bad check-ungate check-ungate-bad hit-latency-misses work-estimate ci-flow equiv-lane ci-early check-floorplan-ktex_lane check-floorplan-ktex_cmap check-floorplan-ktex_top
+ci: $(addprefix ci-job-ci-function-,$(LEVELS_ALL)) ci-layout-cores
 
 # Every level from a clean checkout to GDS, sign-off of each level
 # (partitions first, since the top's levels check reads their runs), then
