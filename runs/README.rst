@@ -76,3 +76,4 @@ ImageMagick before they are committed.
    020, ktex_cmap, make signoff PASS (release 1.1 commit), +24.4, 0, +10.0, , 0, 36614, 5556.2, 020_release_1_1_signoff
    020, ktex_top, make signoff PASS (release 1.1 commit), +33.4, 0, +6.9, , 0, 5489, 760.2, 020_release_1_1_signoff
    020, ktex_top, flat timing PASS (release 1.1 commit), +18.0, , +6.9, , , , , 020_release_1_1_signoff
+   022, all, "CI jobs side by side (2,178 s before, 1,150 s after, both on 7 cores)", , , , , , , , 022_ci_time
