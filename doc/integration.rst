@@ -520,6 +520,29 @@ and from it, the ``VDD_SNS`` drop and the via arrays sized for it, the
 sensor's share of the power, the keep-outs and the bump above it, and the
 sensor readings of the testbench.
 
+Spare cells
+-----------
+
+Every level carries islands of spare cells for a metal-only fix, as the
+design plan derives them in its Spare cells section: 10 islands of 15 cells
+in each lane, 36 in the cmap, and at the top 4 islands of 17 cells in the
+west region and 2 of 11 gates in the port rows. Each level's hand-off folder
+lists its spares with cell, location and orientation
+(``LEVEL_spares.txt``). The lists give each level's own coordinates, so a
+lane's spares appear at the top once under each of ``u_lane0`` to
+``u_lane3``, offset by that instance's origin in the top's DEF.
+
+A fix uses them as follows. Every spare input is tied to its island's
+``spare_NN_tie_low`` net (the flops' set and reset to ``spare_NN_tie_high``)
+and every output is open. The fix cuts the tie wires of the pins it uses,
+routes the new connections, and leaves the cells where they are, so that
+the base layers do not change. The spare flops already take ``clk_core``
+from a leaf of the tree, so a new register on the core clock needs only its
+data wires. A register on ``clk_fab`` or ``clk_sns`` must have its clock pin
+moved to a leaf net of that clock. Spare flops are not on a scan chain.
+Spares are fixed and dont_touch in the layout databases, so the timing ECO
+stage of the flow leaves them alone until a fix connects them.
+
 Estimates and unchecked items
 -----------------------------
 
@@ -552,5 +575,6 @@ Folder                         Files
                                Liberty at ss, tt and ff, SDC of func and shift
 ``ktex_cmap``, ``ktex_lane``   the same for each partition
 ``tdsensor``                   LEF, Liberty at ss, tt and ff, behavioural model
+(each level's folder)          ``LEVEL_spares.txt``, the spare cells
 (top folder)                   ``manifest.txt``
 ============================== ==============================================

@@ -416,6 +416,88 @@ the two replay SRAMs are stacked along one side edge with their pins
 toward the logic. SRAMs stay upright (R0 or MY), because a rotated macro
 turns its M4 supply stripes parallel to the M5 straps.
 
+Spare cells
+-----------
+
+Kariba-TEX is placed 84 times in the chip, so a functional fix found after
+tape-out must be made in metal alone. Every level therefore carries islands
+of spare cells, placed and tied before global placement and kept through
+every later stage. The fixes that a block like this usually needs are small:
+a wrong compare (an XOR and a NAND or NOR), a missing qualifier on an enable
+(a NAND and an inverter), a register field or status bit (a flop and a 2:1
+mux), or a counter bit (a flop, an XOR and an AND). One island holds enough
+for one or two of them.
+
+========================= ========= ========= ==================================
+Cell                      Partition Top       Use
+========================= ========= ========= ==================================
+TIEHIx1, TIELOx1          1 each    1 each    the island's own ties
+INVx2                     2         2         inversion, buffering an ECO net
+NAND2x1, NOR2x1           2 each    2 each    qualifiers and compares
+AOI22x1, OAI22x1          1 each    1 each    two-level logic
+XOR2x1                    1         1         compares, counter bits
+AO22x1                    1         1         2:1 mux with an inverter
+DFFHQNx1                  2         3         register bits
+DFFASRHQNx1               1         2         register bits with a reset
+Cells in an island        15        17
+========================= ========= ========= ==================================
+
+The library has no mux cell, so a mux is an AO22 with one of the inverters
+on its select. The design resets synchronously, so most new register bits
+use a DFFHQNx1 behind a gate. The DFFASRHQNx1 serves a bit that must clear
+with the synchronized reset and has no gate to spare for it. The top's islands
+carry more flops because its register file holds the fields and status bits
+that a fix most often touches. The top's port rows hold only port buffers
+and no register, so their two islands (``spare_p00`` and ``spare_p01``) are
+the same mix without the flops and the tie-high, 11 cells.
+
+The number of islands puts the spares at 1 to 2% of the placed standard
+cells, and is then chosen so that every register has an island close by. A
+fix of a few cells then needs wires of no more than that distance. The routed
+counts and distances below are from run 021.
+
+========= ======= ============ ================= ==================== =========================
+Level     Islands Spare cells  Routed cells      Reach (plan)         Farthest register
+========= ======= ============ ================= ==================== =========================
+ktex_lane 10      150          10,522 (1.4%)     20 um                13.5 um
+ktex_cmap 36      540          36,695 (1.5%)     20 um                12.9 um
+ktex_top  4 + 2   90           5,813 (1.5%)      90 um                84.7 um
+========= ======= ============ ================= ==================== =========================
+
+Islands are spread over each level's rows. A first set of points is chosen
+by farthest-point selection, and Lloyd's iterations then move each point to
+the middle of the rows nearest to it, so that regions get islands in
+proportion to their area. Each island's cells are packed on free sites
+around its point, within 8 um. Rows shorter than 8 um take no spares, and
+no spare lies in a macro halo, a keep-out (the sensor's halo reaches into
+the partitions), a placement blockage or the top's horizontal channel, which
+is left to the core clock's trunk and the partitions' crossing. At the top
+the four full islands lie in the west region with the top's own logic. The
+sensor's capture registers stand beside the sensor in the horizontal
+channel, about 85 um from the nearest island, which sets the top's reach.
+
+Every input of a spare is tied through its own island's TIELOx1, except the
+asynchronous set and reset pins, which go to its TIEHIx1 so that the flop
+stays free. An ECO then cuts a tie and adds metal, and moves no cell.
+Outputs are left open. The spare flops' clock pins are on ``clk_core``'s
+tree, like their neighbours. A tied-off clock would cost no clock power, but
+every such flop is then an unclocked register in the timing reports of the
+level and of the chip (the first trial with tied clocks showed 30 in the
+lane alone), and an ECO flop would need a new clock wire that no tree
+balances. On the tree, an ECO flop is timed like its neighbours. The spare
+flops are not on a scan chain, because DFFHQNx1 has no scan input and the
+chains' lengths are fixed by the released scan plan. A register added by an
+ECO is therefore not covered by scan.
+
+Spares are named ``spare_NN_cell_K`` (``spare_pNN_`` in port rows), placed
+FIRM, and their instances and tie nets are dont_touch from the grid stage
+on, so global and detailed placement, repair, the clock tree, the timing
+ECO stage and fill leave them in place. The tree builder connects the spare
+flops' clock pins to its leaf nets and changes nothing else on them. With
+the spares counted, placed utilization is 57.7% in the lane and 58.2% in
+the cmap, above the 56% floor. The outline and partition sizes are as
+released.
+
 Power
 -----
 
