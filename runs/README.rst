@@ -76,4 +76,8 @@ ImageMagick before they are committed.
    020, ktex_cmap, make signoff PASS (release 1.1 commit), +24.4, 0, +10.0, , 0, 36614, 5556.2, 020_release_1_1_signoff
    020, ktex_top, make signoff PASS (release 1.1 commit), +33.4, 0, +6.9, , 0, 5489, 760.2, 020_release_1_1_signoff
    020, ktex_top, flat timing PASS (release 1.1 commit), +18.0, , +6.9, , , , , 020_release_1_1_signoff
+   021, ktex_lane, spare cells: signoff PASS with --record, +30.0, 0, +13.1, , 0, 10522, 1706.0, 021_spare_cells
+   021, ktex_cmap, spare cells: signoff PASS with --record, +48.6, 0, +8.3, , 0, 36695, 5594.4, 021_spare_cells
+   021, ktex_top, spare cells: signoff PASS with --record, +20.3, 0, +5.7, , 0, 5813, 785.1, 021_spare_cells
+   021, ktex_top, spare cells: flat timing PASS, +2.1, , +5.7, , , , , 021_spare_cells
    022, all, "CI jobs side by side (2,178 s before, 1,150 s after, both on 7 cores)", , , , , , , , 022_ci_time

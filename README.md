@@ -12,19 +12,27 @@ analog team's thermal and droop sensor.
 ![Routed top level](runs/ktex_top_routed.png)
 
 **Status: release 1.1 is commit `2254409` (tag `v1.1`), signed off at
-every level.** It carries the fixes of the hit latency bound (design
-review, F1 and F2): every all-hit quad reaches its first tap within 15
-cycles in every bench run and sweep made, and the plan derives the bound
-term by term. A clean checkout of the release commit ran `make signoff`
-to exit 0 (run 020): SIGNOFF PASS at the lane, the cmap and the top, and
-every own check passing, flat timing in both modes at SS and FF included.
-Its layouts are byte-equal to those of run 018, where the lane, the cmap
-and the top each passed a whole `signoff run --release` with every
-deliberate fault caught, `make handoff` wrote the hand-off files, and the
-extra DRC draws were clean. (Run 018's own `make signoff`, on the build
-of `845eac7`, had failed only the top's recorded power, which `2254409`
-renews.) Release 1.0 (commit `8aff1cc`, tag `v1.0`, run 014) misses the
-hit latency bound after tap back-pressure and is superseded.
+every level. Release 1.2, which adds spare cells at every level for a
+metal-only fix, is in progress on `main`.** Its layouts, built from the
+flow of commit `8bc10e5`, passed a whole sign-off run at the lane, the cmap
+and the top (run 021), with every own check passing. They carry 10 spare
+islands in each lane, 36 in the cmap and 6 at the top (plan, Spare cells),
+held by the floorplan check in CI. CI now runs its jobs side by side (run
+022). Not yet done for release 1.2: the clean-checkout `make signoff` of
+the candidate, the `--release` runs, `make handoff` with the new spare
+lists, the extra DRC draws beyond the lane's, and the tag.
+
+Release 1.1 carries the fixes of the hit latency bound (design review, F1
+and F2): every all-hit quad reaches its first tap within 15 cycles in every
+bench run and sweep made, and the plan derives the bound term by term. A
+clean checkout of the release commit ran `make signoff` to exit 0 (run
+020): SIGNOFF PASS at the lane, the cmap and the top, and every own check
+passing, flat timing in both modes at SS and FF included. Its layouts are
+byte-equal to those of run 018, where the lane, the cmap and the top each
+passed a whole `signoff run --release` with every deliberate fault caught,
+`make handoff` wrote the hand-off files, and the extra DRC draws were
+clean. Release 1.0 (commit `8aff1cc`, tag `v1.0`, run 014) misses the hit
+latency bound after tap back-pressure and is superseded.
 
 **RTL freeze** is declared at commit `47acce1`. Since then the RTL has
 changed twice, each with a failing test as its reason (design review
@@ -37,25 +45,27 @@ sign-off run.
 
 ## Targets and results
 
-Figures come from run 020, the clean `make signoff` of release 1.1, and
-equal run 018's, except where a row names another source. Release 1.0's figures (run 014)
-are in its record. The run records are in `runs/`.
+Figures come from run 021, the sign-off of the layouts with spare cells on
+`main` (flow of commit `8bc10e5`), except where a row names another source.
+Release 1.1's figures are in run 020's record and release 1.0's in run 014's. The run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +35.6, cmap +24.4, top +33.4 ps | sign-off |
-| Hold at FF, both modes | slack >= 0 | lane +12.4, cmap +10.0, top +6.9 ps | sign-off |
-| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +18.0 ps (SS), hold +7.3 ps (FF); shift: setup +1365.1 ps (SS), hold +6.9 ps (FF) | own flat timing |
-| Port registers against the flat mean | within 30 ps | every port group within 16.4 ps at SS and 12.9 ps at FF | own flat timing |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +30.0, cmap +48.6, top +20.3 ps | sign-off |
+| Hold at FF, both modes | slack >= 0 | lane +13.1, cmap +8.3, top +5.7 ps | sign-off |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +2.1 ps (SS), hold +8.1 ps (FF); shift: setup +1222.5 ps (SS), hold +5.7 ps (FF) | own flat timing |
+| Port registers against the flat mean | within 30 ps | every port group within 15.9 ps at SS and 14.8 ps at FF | own flat timing |
 | Throughput | 4.5 Gpixels/s | 4.5045 (4,000 pixels per 1,000 cycles) | workload run, top's goals |
 | Quad to tap on a hit | at most 15 cycles | 15, the worst over the signed-off runs that time all-hit quads (10 on the workload); at most 15 in the 12 cases of `make hit-latency-misses` (release 1.0 missed 9 of them with 16 to 22, and the limit of 9 missed `stall_backlog` with 16); 15 at worst over 1,200 sweep runs | top's goals; own listed cases; run 017 |
 | Outline | near 1.2:1, fixed at RTL freeze | 220.644 x 182.250 um, 1.21:1, 40,212 um2 | plan, Floorplan; top's goals |
-| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 62,393 synthesized (lane 7,970 x 4, cmap 27,008, top 3,505); 83,915 routed with repair buffers, clock trees and taps (lane 10,453 x 4, cmap 36,614, top 5,489) | sign-off, own SLVT check |
-| Partition utilization | 56% | placed lane 56.7%, cmap 57.2%; routed 62.1% and 63.9% | own floorplan and utilization checks |
+| Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 62,393 synthesized (lane 7,970 x 4, cmap 27,008, top 3,505); 84,596 routed with repair buffers, clock trees, taps and spare cells (lane 10,522 x 4, cmap 36,695, top 5,813) | sign-off, own SLVT check |
+| Partition utilization | 56% | placed lane 57.7%, cmap 58.2%, spares included; routed 62.7% and 64.4% | own floorplan and utilization checks |
 | Channels, sensor halo, pin sides, orientation | at most 10 um, halo free | 0 faults at every level, the top as routed | own floorplan check |
-| SLVT share | at most 35% | lane 2.6%, cmap 6.0%, top 2.8% | own SLVT check |
-| Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | lane 0.34%, cmap 0.26%, top 1.02% (VSS) and 0.82% (VDD), VDD_SNS 0.18% | sign-off |
-| Power on the workload | | 31.08 mW over all levels | top's sign-off |
+| Spare cells | 1 to 2% of placed cells, an island near every register, for a metal-only fix | lane 10 islands, 150 cells (1.4%); cmap 36, 540 (1.5%); top 4 + 2 in the port rows, 90 (1.5%) | plan, Spare cells; own floorplan check |
+| Spare reach | every register within the plan's distance of an island | farthest register lane 13.5 um (of 20), cmap 12.9 um (of 20), top 84.7 um (of 90) | own floorplan check |
+| SLVT share | at most 35% | lane 3.4%, cmap 10.9%, top 5.3% | own SLVT check |
+| Static IR drop | 0.5% per partition, 2.0% top, 2.0% VDD_SNS | lane 0.38%, cmap 0.26%, top 1.06% (VSS) and 0.85% (VDD), VDD_SNS 0.18% | sign-off |
+| Power on the workload | | 31.89 mW over all levels (31.08 in release 1.1; the spare flops on the clock tree add 0.81 mW) | top's sign-off |
 | SRAM power | 3 mW (256-word), 4 mW (1R1W) | at most 0.205 mW (256-word), 0.213 mW (1R1W) | own SRAM power check on the workload |
 | Scan | every chain shifts | 4 chains a partition, 24 at the top, all pass | own scan shift simulation |
 | Reset from an unknown state | no control output unknown | passes, 3,070 samples | own four-state simulation |
@@ -105,10 +115,25 @@ are in its record. The run records are in `runs/`.
   workload's 4,000 pixels per 1,000 cycles did not change.
 - Shift mode entered with a pixel in the expander was reviewed by trace
   only; the interface specification now asks for a reset after scan mode.
-- The DRC deck runs on a sample of windows at every level. Draws with
-  other seeds on this release's layouts, all clean, cover lane 44 of 45,
-  cmap 114 of 160 and top 330 of 437 windows (runs 018 and 020);
-  windows outside them have not been run through the deck.
+- Release 1.2 is not finished. Still to do: the clean-checkout `make
+  signoff` of the candidate (started in run 021's session, see its
+  record), the `--release` run of each level, `make handoff` with the spare
+  lists, DRC draws on the new cmap and top layouts, and the tag.
+- The DRC deck runs on a sample of windows at every level. On release
+  1.1's layouts, draws with other seeds cover lane 44 of 45, cmap 114 of
+  160 and top 330 of 437 windows, all clean (runs 018 and 020). On the
+  layouts with spare cells (run 021) the lane's draws cover 44 of 45, all
+  clean; the cmap and top have had only the default draw so far.
+- Flat timing of the layouts with spare cells leaves 2.1 ps of setup at SS
+  on the tap inputs (`tap_ready` into the lanes), against 18.0 ps in
+  release 1.1. Sign-off of the top alone reads +20.3 ps on the same path.
+- The top's spare islands are up to 84.7 um from a register, because the
+  sensor's capture registers stand in the horizontal channel, where no
+  island goes. A fix there needs long wires.
+- Spare flops are on `clk_core`'s tree and not on a scan chain. They cost
+  0.81 mW (2.6%) of the workload's power, and a register added by a fix is
+  not covered by scan. A fix on `clk_fab` or `clk_sns` must move the
+  flop's clock pin to a leaf of that clock.
 - An interrupted top build once resumed from a placement made before its
   script had changed, because a stage stamp had been written ahead of its
   stage; removing the top's stamps rebuilt it. Clean builds are not
