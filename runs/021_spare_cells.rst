@@ -168,8 +168,9 @@ DRC draws
 The lane's draws with seeds 3 to 11 (``signoff run --only drc --seed N``,
 pinned to 7 cores) all passed, and with the default draw they cover 44 of
 the lane's 45 windows (``scripts/drc_windows.py``), as on release 1.1. The
-cmap's draws with other seeds were running when this record was written;
-the top's have not been run.
+cmap's draws with seeds 3, 4 and 5 also passed, and with its default draw
+cover 84 of its 160 windows. The chain was stopped there to free the cores
+for a CI run. The top has had only its default draw.
 
 Not done here
 -------------

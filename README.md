@@ -123,7 +123,8 @@ Release 1.1's figures are in run 020's record and release 1.0's in run 014's. Th
   1.1's layouts, draws with other seeds cover lane 44 of 45, cmap 114 of
   160 and top 330 of 437 windows, all clean (runs 018 and 020). On the
   layouts with spare cells (run 021) the lane's draws cover 44 of 45, all
-  clean; the cmap and top have had only the default draw so far.
+  clean, and the cmap's 84 of 160, all clean; the top has had only the
+  default draw so far.
 - Flat timing of the layouts with spare cells leaves 2.1 ps of setup at SS
   on the tap inputs (`tap_ready` into the lanes), against 18.0 ps in
   release 1.1. Sign-off of the top alone reads +20.3 ps on the same path.
