@@ -142,3 +142,13 @@ What was not measured
 - Sign-off's mutant proofs give up after about a minute, so a heavily
   loaded machine can turn a proved mutant into a survivor. This did not
   happen here.
+
+With spare cells
+----------------
+
+``.ci/run`` ran again on a clean clone of ``41cbd83``, which adds the
+spare cells and ``make check-spares-bad`` to the floorplan checks, pinned
+to the same 7 cores while another build used the other 8. It passed every
+job and ended with exit 0 after 1,235 s (the source checks 841, 1,123 and
+1,161 s, the layouts 494 s, the early checks 665 s, ``check-spares-bad``
+8 s).
