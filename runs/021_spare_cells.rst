@@ -175,8 +175,8 @@ for a CI run. The top has had only its default draw.
 Not done here
 -------------
 
-- Release 1.2's clean-checkout ``make signoff``, ``--release`` runs,
-  hand-off and tag.
+- Release 1.2's ``--release`` runs, hand-off and tag (the clean-checkout
+  ``make signoff`` is run 023).
 - DRC draws on the cmap and top layouts beyond the default draw.
 - A spare-cell picture. The layout pictures do not mark the spares, and
   the hand-off's spare lists give their places.

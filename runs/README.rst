@@ -81,3 +81,4 @@ ImageMagick before they are committed.
    021, ktex_top, spare cells: signoff PASS with --record, +20.3, 0, +5.7, , 0, 5813, 785.1, 021_spare_cells
    021, ktex_top, spare cells: flat timing PASS, +2.1, , +5.7, , , , , 021_spare_cells
    022, all, "CI jobs side by side (2,178 s before, 1,150 s after, both on 7 cores)", , , , , , , , 022_ci_time
+   023, all, "spare cells, clean-checkout make signoff PASS at every level (8bc10e5), own checks pass", +20.3, , +5.7, , , 84596, , 023_spare_cells_clean

@@ -18,8 +18,8 @@ flow of commit `8bc10e5`, passed a whole sign-off run at the lane, the cmap
 and the top (run 021), with every own check passing. They carry 10 spare
 islands in each lane, 36 in the cmap and 6 at the top (plan, Spare cells),
 held by the floorplan check in CI. CI now runs its jobs side by side (run
-022). Not yet done for release 1.2: the clean-checkout `make signoff` of
-the candidate, the `--release` runs, `make handoff` with the new spare
+022). A clean checkout of `8bc10e5` then ran `make signoff` to exit 0 with the
+same layouts (run 023). Not yet done for release 1.2: the `--release` runs, `make handoff` with the new spare
 lists, the extra DRC draws beyond the lane's, and the tag.
 
 Release 1.1 carries the fixes of the hit latency bound (design review, F1
@@ -115,9 +115,8 @@ Release 1.1's figures are in run 020's record and release 1.0's in run 014's. Th
   workload's 4,000 pixels per 1,000 cycles did not change.
 - Shift mode entered with a pixel in the expander was reviewed by trace
   only; the interface specification now asks for a reset after scan mode.
-- Release 1.2 is not finished. Still to do: the clean-checkout `make
-  signoff` of the candidate (started in run 021's session, see its
-  record), the `--release` run of each level, `make handoff` with the spare
+- Release 1.2 is not finished. Still to do: the `--release` run of each
+  level, `make handoff` with the spare
   lists, DRC draws on the new cmap and top layouts, and the tag.
 - The DRC deck runs on a sample of windows at every level. On release
   1.1's layouts, draws with other seeds cover lane 44 of 45, cmap 114 of
