@@ -76,3 +76,12 @@ handoff-tdsensor:
 .PHONY: handoff
 handoff: $(addprefix handoff-,$(VIEW_LEVELS)) handoff-tdsensor
 	python3 scripts/handoff.py manifest $(HANDOFF)
+
+# Picture of the spare cell islands of the whole block, from the routed DEFs
+# (scripts/spare_map.py); the committed runs/ktex_spares.png is its output.
+.PHONY: spare-map
+spare-map:
+	python3 scripts/spare_map.py --def $(BUILD)/ktex_top/final.def \
+	  --block ktex_lane=$(BUILD)/ktex_lane/final.def --block ktex_cmap=$(BUILD)/ktex_cmap/final.def \
+	  $(addprefix --lef ,$(BLACK_BOX_LEFS) views/ktex_lane.lef views/ktex_cmap.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef) --out runs/ktex_spares.png
