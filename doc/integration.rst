@@ -7,10 +7,12 @@ cmap partition, the four lane partitions, the top-level logic and the
 analog team's sensor. The chip sees only the pins and supply pins below,
 and what the ports do is in the interface specification.
 
-Figures come from run 018, the clean build and sign-off of release 1.1,
-unless a table or paragraph names another source. Run 020, the clean
-``make signoff`` of the release commit, gave the same layouts and the same
-figures. Each figure is
+Figures come from run 023, the clean build and sign-off of release 1.2
+(commit ``8bc10e5``, the layouts with spare cells), unless a table or
+paragraph names another source. Its layouts are byte-equal to those of run
+021, and run 024 holds the release runs and the hand-off of the same
+build. Release 1.1's figures are in run 018's and run 020's records. Each
+figure is
 given once, in a table, so that a later run can replace it in one place.
 
 Outline and orientation
@@ -165,8 +167,8 @@ chip counts its own drop against the same figure.
 ========= ======= ========== ================= =========== ==================
 Rail      Limit   Top level  Worst partition   Block total Left for the chip
 ========= ======= ========== ================= =========== ==================
-VDD       2.5%    0.82%      0.34% (lane)      1.16%       1.34%
-VSS       2.5%    1.02%      0.27% (lane)      1.29%       1.21%
+VDD       2.5%    0.85%      0.24% (lane)      1.09%       1.41%
+VSS       2.5%    1.06%      0.38% (lane)      1.44%       1.06%
 VDD_SNS   2.0%    0.18%      no partition      0.18%       1.82% (12.7 mV,
                                                                  8.5 ohm)
 ========= ======= ========== ================= =========== ==================
@@ -186,12 +188,12 @@ Each partition is counted with the figure of its partition run.
 ================================ ========== ===================================
 Part                             Power (mW) Source
 ================================ ========== ===================================
-Each lane (four)                 4.06       lane sign-off, ``power_mw``
-Cmap                             11.29      cmap sign-off, ``power_mw``
-Top-level cells                  2.51       the block less the rows above
+Each lane (four)                 4.15       lane sign-off, ``power_mw``
+Cmap                             11.69      cmap sign-off, ``power_mw``
+Top-level cells                  2.55       the block less the rows above
                                             and below
 Sensor, on VDD_SNS               1.05       sensor Liberty (leakage)
-Block                            31.08      top sign-off, ``power_mw``
+Block                            31.89      top sign-off, ``power_mw``
 ================================ ========== ===================================
 
 All but the sensor's share of the block's figure is drawn from ``VDD``.
@@ -228,17 +230,18 @@ the top-level port budgets count.
 Clock      Corner Mean (ps) Port registers, largest  Registers
                             offset from mean (ps)
 ========== ====== ========= ======================== =========
-clk_core   SS     388.4     1.1                      624
-clk_core   FF     231.2     1.2                      624
-clk_fab    SS     170.6     1.9                      331
-clk_fab    FF     88.5      1.9                      331
-clk_sns    SS     179.9     2.5                      71
-clk_sns    FF     95.2      1.2                      71
+clk_core   SS     400.4     5.0                      644
+clk_core   FF     238.8     8.9                      644
+clk_fab    SS     170.5     1.8                      331
+clk_fab    FF     88.3      1.8                      331
+clk_sns    SS     181.3     3.2                      71
+clk_sns    FF     97.0      1.3                      71
 ========== ====== ========= ======================== =========
 
 The means are the ``clock_arrival_*_func_*`` figures of the top's sign-off
-report (run 018), and the offsets come from its port skew items. The seven
-falling-edge registers of ``clk_sns`` count from the falling edge.
+report (run 023), and the offsets come from its port skew items. The seven
+falling-edge registers of ``clk_sns`` count from the falling edge. The 20
+spare flops of the top's islands are among the ``clk_core`` registers.
 
 The chip's tree must balance to registers, not to pins. It must bring each
 clock to the pin of the block early by the mean above, so that the reference
@@ -256,22 +259,22 @@ Flat timing (``make flat-timing``) reads every level's routed netlist with
 sign-off's parasitics joined into one file, and reports each level's
 registers and each port group's registers against the mean over every
 register of the flat design (``clock_arrival.txt``). That flat mean is
-404.1 ps at SS and 237.0 ps at FF for ``clk_core``.
+414.2 ps at SS and 243.6 ps at FF for ``clk_core``.
 
 =================== ====== =========== ================ =========== ================
 Registers           Pins   SS mean     SS range         FF mean     FF range
 =================== ====== =========== ================ =========== ================
-top                 624    -15.7       -17.3 to -14.2   -5.8        -7.6 to -3.9
-cmap                6,896  +0.4        -15.1 to +18.5   -0.2        -13.7 to +11.6
-lane 0              2,625  -0.4        -7.8 to +3.8     -0.1        -6.2 to +7.4
-lane 1              2,625  +0.6        -6.8 to +4.9     +0.9        -5.2 to +8.4
-lane 2              2,625  +0.7        -6.7 to +5.0     -0.0        -6.2 to +7.4
-lane 3              2,625  +1.8        -5.6 to +6.1     +1.1        -5.1 to +8.5
+top                 644    -13.8       -15.9 to -8.8    -4.8        -6.7 to +4.1
+cmap                7,004  +1.0        -8.1 to +22.2    +1.0        -10.6 to +16.0
+lane 0              2,655  +0.5        -5.9 to +4.2     -0.2        -6.3 to +5.1
+lane 1              2,655  -0.8        -7.2 to +2.9     -1.4        -7.6 to +3.8
+lane 2              2,655  -0.0        -6.4 to +3.7     -0.5        -6.6 to +4.8
+lane 3              2,655  +1.0        -5.4 to +4.8     +0.6        -5.5 to +5.9
 =================== ====== =========== ================ =========== ================
 
-Offsets are in ps from the flat mean of ``clk_core`` (run 018, release
-1.1), without the SRAMs' clock pins. Every port group's registers lie
-within 16.4 ps of it at SS and 12.9 ps at FF. The partitions' budgets count from their own means and
+Offsets are in ps from the flat mean of ``clk_core`` (run 023, release
+1.2), without the SRAMs' clock pins and with the spare flops. Every port
+group's registers lie within 15.9 ps of it at SS and 14.8 ps at FF. The partitions' budgets count from their own means and
 sign-off of the top sees the partitions through their views, while flat
 timing counts every port from the flat mean. Both pass.
 
@@ -530,7 +533,11 @@ west region and 2 of 11 gates in the port rows. Each level's hand-off folder
 lists its spares with cell, location and orientation
 (``LEVEL_spares.txt``). The lists give each level's own coordinates, so a
 lane's spares appear at the top once under each of ``u_lane0`` to
-``u_lane3``, offset by that instance's origin in the top's DEF.
+``u_lane3``, offset by that instance's origin in the top's DEF. The
+picture ``runs/ktex_spares.png`` (``make spare-map``, drawn from the
+routed DEFs by ``scripts/spare_map.py``) shows all 82 islands of the block
+in red over the partitions and macros in grey, and the top's two port-row
+islands in orange.
 
 A fix uses them as follows. Every spare input is tied to its island's
 ``spare_NN_tie_low`` net (the flops' set and reset to ``spare_NN_tie_high``)
@@ -554,9 +561,12 @@ These figures are estimates:
 - the figures that involve the sensor (see Sensor),
 - the power on the workload, which leaves out glitch power.
 
-DRC ran on a sample of windows at every level (36 of 45 in the lane, 36 of
-160 in the cmap, 88 of 437 at the top). A second draw was clean at all
-levels too, and windows outside both draws have not been run.
+Sign-off's DRC runs on a sample of windows at every level (36 of 45 in the
+lane, 36 of 160 in the cmap, 88 of 437 at the top). On release 1.2's
+layouts, draws with other seeds cover lane 44 of 45, cmap 116 of 160 and top 338 of 437 windows, with no marker in a rule
+that sign-off judges (run 024). Windows outside every draw have not been
+run. The spare ``DFFASRHQNx1`` and ``AOI22x1`` cells carry markers in two
+rules that sign-off does not judge (LIG.SDT.S.8 and V1.S.4; run 024).
 
 Hand-off files
 --------------

@@ -82,3 +82,7 @@ ImageMagick before they are committed.
    021, ktex_top, spare cells: flat timing PASS, +2.1, , +5.7, , , , , 021_spare_cells
    022, all, "CI jobs side by side (2,178 s before, 1,150 s after, both on 7 cores)", , , , , , , , 022_ci_time
    023, all, "spare cells, clean-checkout make signoff PASS at every level (8bc10e5), own checks pass", +20.3, , +5.7, , , 84596, , 023_spare_cells_clean
+   024, ktex_lane, release 1.2 PASS (2 of 2 faults), +30.0, 0, +13.1, , 0, 10522, 1706.0, 024_release_1_2
+   024, ktex_cmap, release 1.2 PASS (2 of 2 faults), +48.6, 0, +8.3, , 0, 36695, 5594.4, 024_release_1_2
+   024, ktex_top, release 1.2 PASS (3 of 3 faults), +20.3, 0, +5.7, , 0, 5813, 785.1, 024_release_1_2
+   024, all, "release 1.2 DRC draws, every one clean: lane 44/45, cmap 116/160, top 338/437 windows", , , , , 0, , , 024_release_1_2

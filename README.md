@@ -11,18 +11,22 @@ analog team's thermal and droop sensor.
 
 ![Routed top level](runs/ktex_top_routed.png)
 
-**Status: release 1.1 is commit `2254409` (tag `v1.1`), signed off at
-every level. Release 1.2, which adds spare cells at every level for a
-metal-only fix, is in progress on `main`.** Its layouts, built from the
-flow of commit `8bc10e5`, passed a whole sign-off run at the lane, the cmap
-and the top (run 021), with every own check passing. They carry 10 spare
-islands in each lane, 36 in the cmap and 6 at the top (plan, Spare cells),
-held by the floorplan check in CI. CI now runs its jobs side by side (run
-022). A clean checkout of `8bc10e5` then ran `make signoff` to exit 0 with the
-same layouts (run 023). Not yet done for release 1.2: the `--release` runs, `make handoff` with the new spare
-lists, the extra DRC draws beyond the lane's, and the tag.
+**Status: release 1.2 is commit `8bc10e5` (tag `v1.2`), signed off at
+every level.** It adds islands of spare cells at every level so that a
+functional fix can be made in metal alone: 10 in each lane, 36 in the cmap
+and 6 at the top (plan, Spare cells; picture `runs/ktex_spares.png`). The
+RTL, testbench, constraints and outline are release 1.1's. A clean
+checkout of the release commit ran `make signoff` to exit 0 (run 023):
+SIGNOFF PASS at the lane, the cmap and the top, and every own check
+passing, flat timing in both modes at SS and FF included. On that build
+the lane, the cmap and the top each passed a whole `signoff run
+--release` with every deliberate fault caught, `make handoff` wrote the
+hand-off files with each level's spare list, and the extra DRC draws
+covered lane 44 of 45, cmap 116 of 160 and top 338 of 437 windows with no marker in a judged rule (run 024). Later
+commits on `main` change only documents, run records and the spare
+picture's script.
 
-Release 1.1 carries the fixes of the hit latency bound (design review, F1
+Release 1.1 (commit `2254409`, tag `v1.1`) carries the fixes of the hit latency bound (design review, F1
 and F2): every all-hit quad reaches its first tap within 15 cycles in every
 bench run and sweep made, and the plan derives the bound term by term. A
 clean checkout of the release commit ran `make signoff` to exit 0 (run
@@ -45,9 +49,11 @@ sign-off run.
 
 ## Targets and results
 
-Figures come from run 021, the sign-off of the layouts with spare cells on
-`main` (flow of commit `8bc10e5`), except where a row names another source.
-Release 1.1's figures are in run 020's record and release 1.0's in run 014's. The run records are in `runs/`.
+Figures are release 1.2's: run 021's sign-off of the layouts with spare
+cells, which run 023's clean `make signoff` of commit `8bc10e5` rebuilt
+byte for byte and whose recorded figures it matched, and the release runs
+of run 024, except where a row names another source. Release 1.1's figures
+are in run 020's record and release 1.0's in run 014's. The run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -115,15 +121,17 @@ Release 1.1's figures are in run 020's record and release 1.0's in run 014's. Th
   workload's 4,000 pixels per 1,000 cycles did not change.
 - Shift mode entered with a pixel in the expander was reviewed by trace
   only; the interface specification now asks for a reset after scan mode.
-- Release 1.2 is not finished. Still to do: the `--release` run of each
-  level, `make handoff` with the spare
-  lists, DRC draws on the new cmap and top layouts, and the tag.
 - The DRC deck runs on a sample of windows at every level. On release
-  1.1's layouts, draws with other seeds cover lane 44 of 45, cmap 114 of
-  160 and top 330 of 437 windows, all clean (runs 018 and 020). On the
-  layouts with spare cells (run 021) the lane's draws cover 44 of 45, all
-  clean, and the cmap's 84 of 160, all clean; the top has had only the
-  default draw so far.
+  1.2's layouts, draws with other seeds cover lane 44 of 45, cmap 116 of 160 and top 338 of 437 windows, with no marker
+  in a judged rule (run 024); windows outside every draw have not been run
+  through the deck.
+- The spare `DFFASRHQNx1` and `AOI22x1` cells bring markers in two rules
+  that sign-off lists as broken by stock blocks and does not judge:
+  LIG.SDT.S.8, new at every level, and V1.S.4 (0 or 1 marker a draw in
+  release 1.1, 40 to 60 now). In the cmap's seed 3 every LIG.SDT.S.8
+  marker lies on a `DFFASRHQNx1` spare and every V1.S.4 marker on one of
+  those two cells (run 024); the other draws were counted by rule only.
+  No rule was waived and the cells were not swapped.
 - Flat timing of the layouts with spare cells leaves 2.1 ps of setup at SS
   on the tap inputs (`tap_ready` into the lanes), against 18.0 ps in
   release 1.1. Sign-off of the top alone reads +20.3 ps on the same path.
