@@ -444,7 +444,8 @@ Address  Name          Type Reset    Fields
 0x008    INVALIDATE    RW   00000000 write 1 to bit 0 to invalidate the cache; reads 1
                                      while an invalidate is on its way to the core
 0x00C    STATUS        RO   \-       0 core configured; 1 core in reset; 2 sensor in reset;
-                                     3 reading valid; 4 trip
+                                     3 reading valid; 4 trip; 5 trip seen (W1C, reset 0,
+                                     from release 1.3)
 0x010    SNS_CTRL      RW   00002000 0 en; 13:8 trim
 0x014    SNS_TEMP      RO   0        11:0 temperature code; 31 valid
 0x018    SNS_DROOP     RO   0        7:0 droop code; 31 valid
@@ -462,6 +463,21 @@ returns a value at most a few microseconds old. The sensor readings hold the
 last strobed value. ``pm_trip`` is 1 while the reading is valid and the
 temperature code is at or above ``TRIP_LEVEL``; it follows the registered
 reading on ``clk_fab``.
+
+From release 1.3, ``STATUS`` bit 5 (``trip_seen``) keeps a trip that was
+shorter than the polling interval. It is a register on ``clk_fab`` that
+samples ``pm_trip``, so it rises at the first rising edge of ``clk_fab`` after
+the one at which ``pm_trip`` rose, and a read then shows ``pm_trip`` one cycle
+before ``trip_seen``. It holds 1 after ``pm_trip`` falls, until a write to
+``STATUS`` with bit 5 = 1 clears it at the edge that ends the write's data
+phase. If ``pm_trip`` is 1 during that data phase, the bit stays 1, because a
+set wins over a clear. A write with bit 5 = 0, and a write to any other
+address, leave it as it is, and the other bits of ``STATUS`` stay read-only.
+A read returns the value that the bit holds during the read's data phase, so
+a change at the edge that ends the data phase shows in the next read. Only
+``rst_fab_n`` clears the bit. The sensor and core resets leave it, because it
+records a trip that has happened; the reading's valid bit, and with it
+``pm_trip``, already drop on a sensor reset.
 
 A reading is valid from the first strobe after the sensor was enabled. It
 becomes invalid when ``SNS_CTRL.en`` is written 0 (at once in the fabric
@@ -512,13 +528,14 @@ Reset alone      What it does
                  queues, pipelines and event counters. Pixels in flight and
                  outstanding fills are lost. ``quad_ready`` stays 0 after the
                  reset until the fabric side has sent the configuration again
-                 and the core has applied it.
+                 and the core has applied it. ``STATUS.trip_seen`` keeps its
+                 value.
 ``rst_fab_n``    Returns every register to its reset value and sends the reset
                  configuration to the core and the sensor domain. ``hreadyout``
                  is 0 during the reset. The core keeps its cache contents.
 ``rst_sns_n``    Clears the sensor capture registers and the reading's valid
                  bit. The fabric side sends the sensor configuration again
-                 when the reset ends.
+                 when the reset ends. ``STATUS.trip_seen`` keeps its value.
 ================ ================================================================
 
 After a core reset the core is not configured (``STATUS`` bit 0 is 0) and
