@@ -11,6 +11,7 @@ include scripts/checks.mk
 include tests/mutants/tests.mk
 include tests/admission/tests.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 .PHONY: help
 help:
