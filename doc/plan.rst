@@ -511,3 +511,136 @@ because the drops of the two levels add.
 pins through via arrays. At 1.5 mA, 2% of 0.7 V allows 14 mV, or 9.3 ohm in
 all. The design review found that a stack of single cuts would drop 7.4%,
 so each via level uses an array of at least 8 cuts.
+
+Metal-only ECO 1.3
+------------------
+
+Release 1.3 adds ``STATUS.trip_seen`` (bit 5), a sticky record of
+``pm_trip`` that software clears by writing 1 (interface specification,
+Configuration and registers). The chip has already taped out with release
+1.2, so the bit is made in metal alone on 1.2's routed top, from the spare
+cells that 1.2 placed. The lane and the cmap do not change, and their final
+DEF and GDS stay byte-equal to release 1.2's.
+
+The frozen RTL, bench and flow stay as released, so that make rebuilds
+release 1.2's top exactly. The build compares its final DEF and GDS (and the
+partitions') with the digests of release 1.2 in ``eco/1.3/base.sha256``,
+written by ``scripts/layout_digest.py`` from the clean build of commit
+``8bc10e5``. The GDS digest leaves out the dates that the writer stamps into
+it. The RTL change and the bench's new tests are patches in ``eco/1.3/``,
+which make applies to a copy of the sources. That copy is synthesized again
+for sign-off's equivalence check, and the ECO's own sign-off configuration
+(``signoff/ktex_top_eco13.toml``) has the top's limits and a ``[frozen]``
+table against the rebuilt 1.2 layout.
+
+Logic
+~~~~~
+
+In the RTL the change is one register and two terms::
+
+  status_write   = write_now & (phase_addr == STATUS)
+  trip_seen'     = rst_n & (pm_trip | (trip_seen & ~(status_write & hwdata[5])))
+  read_value[5] |= (phase_addr == STATUS) & trip_seen
+
+The register block resets synchronously, like the rest of the design, so
+the reset is a gate in front of a DFFHQNx1, and the island's DFFASRHQNx1
+flops stay spare. ``pm_trip`` is itself a register, so the bit rises one
+``clk_fab`` edge after it. The library has no AND or OR cell among the
+spares, so the logic is built from the inverting cells of one island. The
+flop's QN output is ``~trip_seen``.
+
+======================== ======== ======================================== ===========================
+Cell                     Master   Inputs                                   Output
+======================== ======== ======================================== ===========================
+``spare_02_nand2x1_0``   NAND2x1  write_now, hwdata[5]                     ``eco_status_clear_n``
+``spare_02_nor2x1_0``    NOR2x1   STATUS selected (inverted), the above    ``eco_status_clear``
+``spare_02_oai22x1_0``   OAI22x1  ~trip_seen, clear; ~pm_trip, tie low     ``eco_trip_seen_next``
+``spare_02_nand2x1_1``   NAND2x1  fabric reset (active low), the above     ``eco_trip_seen_d_n``
+``spare_02_invx2_0``     INVx2    the above                                ``eco_trip_seen_d``
+``spare_02_dffhqnx1_0``  DFFHQNx1 D = the above, CLK = ``clk_fab`` leaf    ``eco_trip_seen_n``
+``spare_02_ao22x1_0``    AO22x1   ~read_value[5] with STATUS selected      ``eco_read_data_n_eco``
+                                  (inverted) and with ~trip_seen
+======================== ======== ======================================== ===========================
+
+The OAI22 gives ``~((~trip_seen | clear) & ~pm_trip)``, which is
+``pm_trip | (trip_seen & ~clear)``; its second B input stays on the tie low.
+The AO22 gives ``~read_value[5] & ~(selected & trip_seen)``, the new
+inverted bit 5, which replaces the old one at both of its loads: the
+OAI22 that drives ``hrdata[5]`` and the OAI22 in front of
+``read_hold[5]``. A read in the data phase and the word held after it
+therefore both carry the new bit.
+
+Nets tapped and cut
+~~~~~~~~~~~~~~~~~~~
+
+The nets were found in release 1.2's routed netlist with
+``scripts/eco_nets.py``, which gives every register and input 4,096 random
+values, evaluates the cells from their Liberty functions, and lists the nets
+equal to each wanted function or its complement. Synthesis had already built
+the STATUS address decode for the read mux, so no new compare is needed.
+Bit 5 of the read data has no net of its own. Its complement is the AND3
+``_04191_``, whose only loads are the two OAI22 cells above; with
+``read_phase`` at 1 the read mux gives ``hrdata[5]`` as its complement.
+
+==================== ================ ================================= ==============================
+Function             Net              Driver                            Used by
+==================== ================ ================================= ==============================
+STATUS selected, inv ``_01545_``      NAND2 ``_04139_``                 NOR2 and AO22
+write_now            ``_02273_``      AND2 ``_04964_``                  NAND2 (clear)
+hwdata[5]            ``net96``        input buffer ``input96``          NAND2 (clear)
+~pm_trip             ``_00962_``      QN of ``u_regs.pm_trip``          OAI22
+fabric reset         ``net1764``      ``rebuffer1764``, a copy of the    NAND2 (reset)
+                                      reset bypass mux ``u_fab_reset``
+~read_value[5]       ``_01592_``      AND3 ``_04191_``                  AO22 (cut from its old loads)
+==================== ================ ================================= ==============================
+
+The ECO cuts ``_01592_`` from ``_04192_/A1`` and ``_05091_/A2``, cuts the
+eleven used spare inputs from ``spare_02_tie_low`` and the spare flop's
+clock pin from ``clknet_leaf_17_clk_core``. Every other input of the island
+stays on its tie, and every cut input is joined to a driven net in the same
+step, so no input is left floating. The script
+(``eco/1.3/eco.tcl``) looks each net up at a named pin and logs every
+change (instance, pin, old net, new net).
+
+Island, clock and wire
+~~~~~~~~~~~~~~~~~~~~~~
+
+The script takes the island with the least wire to the six drivers and the
+two moved loads. ``spare_02`` (x 12 to 14 um, y 82 to 85 um) is 113.8 um from
+them in all, against 201.9 um for ``spare_00`` and more for the others. It is
+about 7 um from ``u_regs.pm_trip`` and 17 um from the read mux. The routed
+wire of the touched nets grows by 33 um in all (the inverted read bit now
+runs by way of the island). After the ECO the island still has one INVx2,
+one NOR2x1, the AOI22x1, the XOR2x1, two DFFHQNx1, both DFFASRHQNx1 and its
+ties, enough for one more small fix. The other three full islands and the
+two port-row islands are untouched.
+
+The spare flop's clock pin moves from ``clk_core``'s leaf to the nearest
+leaf of ``clk_fab``, ``clknet_leaf_4_port_clk_fab``, whose buffer is 3.7 um
+away and which already clocks register bits of ``u_regs``. The leaf of
+``u_regs.pm_trip`` (leaf 5) is 7 um further. On the extracted layout the new
+register's clock arrives within 1.4 ps of every register it talks to
+(``pm_trip``, ``read_hold[5]``, ``write_phase`` and ``phase_addr``) at both
+corners, so the move adds no skew worth a margin. Its shortest path, from
+``pm_trip`` through the OAI22, NAND2 and INVx2, holds by 40 ps at FF. The
+extra load on the leaf is one clock pin.
+
+Routing
+~~~~~~~
+
+Only the nets whose pins changed are routed again: the six tapped nets,
+``_01592_``, the seven new nets, the clock leaves of both domains and the
+island's tie-low net, 16 in all. The script starts an incremental global
+route, makes the changes, takes up each touched net's wires, ends the
+incremental route and runs detailed routing, which leaves every other wire
+as it was. If the router stops with DRT-1231 (a pin with no access point) on
+a net that the ECO did not touch, the script takes up that net's wires too
+and routes again, at most twice. The layout is then written as the
+``6_1_fill`` database of the flow variant ``eco13``, and the flow's own final
+report and GDS stages write the DEF, netlist, SPEF and GDS from it. A later
+ECO starts from that database the same way.
+
+Targets of the ECO: no cell added, removed, resized or moved (sign-off's
+``frozen`` figures), base layers, ports, pins, pin order and outline
+unchanged, and setup and hold at the top and in flat timing at least as good
+as release 1.2's, or each loss explained by its path.
