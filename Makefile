@@ -24,6 +24,8 @@ help:
 	@echo "  views         every level's views with their header, as committed under views/"
 	@echo "  update-views  copies them to views/"
 	@echo "  handoff       the hand-off of every level to chip integration, in build/handoff/"
+	@echo "  final-ktex_top_eco13  release 1.3: the metal-only ECO of release 1.2's rebuilt top"
+	@echo "  eco13-base    the rebuilt base's layouts against release 1.2's digests"
 	@echo "  ci-flow       lane through global placement, with its checks"
 	@echo "  equiv-lane  the lane's last netlist of ci-flow against the RTL"
 	@echo "  ci            what continuous integration runs"
@@ -35,13 +37,25 @@ help:
 	@echo "  work-estimate  the cmap's lane work estimate and replay hold against the lanes, on the RTL and on mutants"
 
 LEVELS_ALL := ktex_lane ktex_cmap ktex_top
+
+# The top that is released and that the own checks judge: release 1.3 is
+# release 1.2's top with the metal-only ECO of eco/1.3 (eco/eco.mk). Set
+# TOP_LAYOUT=build/ktex_top, TOP_SIGNOFF=ktex_top and TOP_DESIGN=designs/ktex_top.json
+# to judge the base.
+TOP_LAYOUT ?= $(BUILD)/ktex_top_eco13
+TOP_SIGNOFF ?= ktex_top_eco13
+TOP_DESIGN ?= designs/ktex_top_eco13.json
+TOP_SOURCES ?= eco13-sources
+LEVELS_SIGNED := ktex_lane ktex_cmap $(TOP_SIGNOFF)
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # sign-off's source checks of one level, on CI_FUNCTION_CORES_LEVEL cores
-# (every core that sign-off may use where that is empty)
-.PHONY: ci-function $(addprefix ci-function-,$(LEVELS_ALL))
-ci-function: $(addprefix ci-function-,$(LEVELS_ALL))
-$(addprefix ci-function-,$(LEVELS_ALL)): ci-function-%:
+# (every core that sign-off may use where that is empty). The top's are those
+# of the released top, whose sources are the patched copy.
+.PHONY: ci-function $(addprefix ci-function-,$(LEVELS_ALL) ktex_top_eco13)
+ci-function: $(addprefix ci-function-,$(LEVELS_SIGNED))
+ci-function-ktex_top_eco13: eco13-sources
+$(addprefix ci-function-,$(LEVELS_ALL) ktex_top_eco13): ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_CHECKS) $(if $(CI_FUNCTION_CORES_$*),-j $(CI_FUNCTION_CORES_$*)) --out $(BUILD)/ci/$*
 
 # the layouts that the early and floorplan checks read
@@ -64,7 +78,7 @@ ci-early: ci-placed
 CI_TESTS := mutant-tests prove-mutant-104 prove-mutant-104-bad check-ungate check-ungate-bad \
   hit-latency-misses work-estimate
 CI_FLOORPLAN := $(addprefix check-floorplan-,$(LEVELS_ALL)) check-spares-bad
-CI_JOBS := $(addprefix ci-function-,$(LEVELS_ALL)) ci-flow equiv-lane ci-placed ci-early $(CI_FLOORPLAN) $(CI_TESTS)
+CI_JOBS := $(addprefix ci-function-,$(LEVELS_SIGNED)) ci-flow equiv-lane ci-placed ci-early $(CI_FLOORPLAN) $(CI_TESTS)
 ci_flags = $(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))
 CI_LOGS = $(BUILD)/ci/logs
 
@@ -96,18 +110,20 @@ ci-layout-cores: $(call in_turn,ci-job-ci-flow ci-job-equiv-lane ci-job-ci-place
 ci-tests: $(call in_turn,$(addprefix ci-job-,$(CI_TESTS) $(CI_FLOORPLAN)))
 
 .PHONY: ci
-ci: $(addprefix ci-job-ci-function-,$(LEVELS_ALL)) ci-layout-cores
+ci: $(addprefix ci-job-ci-function-,$(LEVELS_SIGNED)) ci-layout-cores
 
-# Every level from a clean checkout to GDS, sign-off of each level
-# (partitions first, since the top's levels check reads their runs), then
-# the project's own checks. It runs outside CI; its failures are the next
-# work, so every step runs and the target fails at the end if any did. The
-# views of every level are built first, since each level's rebuilt check
-# compares the committed ones with them.
+# Every level from a clean checkout to GDS, the ECO included, sign-off of
+# each level (partitions first, since the top's levels check reads their
+# runs), then the project's own checks. It runs outside CI; its failures are
+# the next work, so every step runs and the target fails at the end if any
+# did. The views of every level are built first, since each level's rebuilt
+# check compares the committed ones with them. The base top is release 1.2's,
+# shown equal to it by its digests, so its own sign-off is not run again.
 .PHONY: signoff
-signoff: final-ktex_lane final-ktex_cmap views-ktex_lane views-ktex_cmap final-ktex_top views-ktex_top views
+signoff: final-ktex_lane final-ktex_cmap views-ktex_lane views-ktex_cmap final-ktex_top views-ktex_top \
+  eco13-base final-ktex_top_eco13 views-ktex_top_eco13 views
 	status=0; \
-	for level in $(LEVELS_ALL); do \
+	for level in $(LEVELS_SIGNED); do \
 	  signoff run signoff/$$level.toml || status=1; \
 	  $(MAKE) signoff-results-$$level || status=1; \
 	done; \

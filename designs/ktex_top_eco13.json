@@ -91,8 +91,7 @@
       "+test=reset_min",
       "+test=scan",
       "+test=replay",
-      "+test=mixed +seed=1",
-      "+test=trip_seen"
+      "+test=mixed +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

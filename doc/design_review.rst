@@ -151,3 +151,47 @@ Largest anisotropy counted uncapped while  The uncapped count only over-counts, 
 
 Not covered by the review: shift entered with a pixel in the expander was not
 simulated, and no netlist scan-shift run was made for it.
+
+Review of the metal-only ECO 1.3
+--------------------------------
+
+The plan's section Metal-only ECO 1.3 went to one reviewer with only the
+interface specification and the plan. The reviewer worked the gate
+equations cycle by cycle with a small gate model of the seven cells: a clear
+in the data phase in which ``pm_trip`` rises and in which it stays 1, a
+clear with ``pm_trip`` at 0, writes of 0 to bit 5 and writes to other
+addresses, reads in the cycle the bit rises and is cleared (``hrdata[5]``
+and the held word), ``rst_fab_n``, ``rst_sns_n`` and ``rst_core_n`` in the
+data phase of a STATUS write and a read in the first cycle after each, an
+unknown start value, reads with ``read_phase`` at 0, and every tied pin. In
+all of these the cells as tabled give the behaviour that the specification
+states. The findings are in the pin counts, scan, the timing argument and
+the way the nets were found.
+
+====  ======== ================================================ =============================================== =====================================
+Id    Severity Failing case                                     Fix                                             Covered by
+====  ======== ================================================ =============================================== =====================================
+E1    serious  The plan cut "eleven" inputs from the tie, but   The plan lists the 15 cut inputs by cell. The   ``eco_changes.tsv`` of every ECO
+               the cells use 15. Left on the tie, the AO22      script logs every pin it moves and stops if an  build; sign-off's ``equiv`` and
+               gives 0, so every read returns bit 5 = 1         input of a used cell other than the OAI22's B2  ``rtl`` on the ECO's netlist
+               (CTRL reads 0x61 after reset)                    is still on a tie
+E2    serious  The new register is not scanned but is clocked   Test patterns must be made on release 1.3's     integration notes, Test; not
+               in shift, so at capture it follows the shifted   netlist with the register as a non-scan cell;   simulated (the project makes no
+               ``pm_trip``; release 1.2's patterns would expect the plan and integration notes say so          capture patterns)
+               STATUS bit 5 = 0 at ``read_hold[5]``
+E3    minor    The skew list left out the fabric reset's        The ECO's timing report gives the reset         ``eco_timing.txt`` of the ECO build
+               register, and no figure was given for the        register's skew and the hold of the paths out
+               shortest path out of the new register            of QN (``read_hold[5]`` and ``hrdata[5]``)
+E4    minor    The clock move changes other sinks of both       The report gives both leaves' sink arrivals     ``eco_timing_before.txt`` and
+               leaves, and every register's read bit 5 gains    and the slack into ``hrdata[5]`` and            ``eco_timing.txt``; flat timing
+               a cell and wire; neither was figured             ``read_hold[5]`` before and after the ECO
+E5    minor    The net search used random patterns only; the    Each match is evaluated over every value of its ``make eco13-nets``, which fails
+               STATUS decode is true in about 4 of 4,096, so a  cone's inputs (1,024 addresses for the decode), unless every tapped net is proved
+               look-alike net would pass about 13% of the time  and the target fails unless each tapped net is
+                                                                proved; two random matches were refuted
+E6    minor    The routing section counted ``_01592_`` twice    Wording corrected (16 nets)                     plan
+====  ======== ================================================ =============================================== =====================================
+
+The reviewer could not tell from the documents whether ``clk_fab``'s leaf 4
+is behind a clock gate. It is not: the leaf is driven from the clock's root
+through buffers alone, which the plan now states.

@@ -574,9 +574,15 @@ Nets tapped and cut
 ~~~~~~~~~~~~~~~~~~~
 
 The nets were found in release 1.2's routed netlist with
-``scripts/eco_nets.py``, which gives every register and input 4,096 random
-values, evaluates the cells from their Liberty functions, and lists the nets
-equal to each wanted function or its complement. Synthesis had already built
+``scripts/eco_nets.py`` (``make eco13-nets``). It gives every register and
+input 4,096 random values, evaluates the cells from their Liberty functions,
+and lists the nets equal to each wanted function or its complement. Random
+values alone prove nothing here: the STATUS decode is true in about 4 of
+4,096 patterns. So each match is then evaluated over every value of the
+inputs of its cone and of the wanted function (all 1,024 word addresses for
+the decode), and ``make eco13-nets`` fails unless every tapped net is proved
+that way. Two nets that matched the fabric reset on random values were
+refuted by it. Synthesis had already built
 the STATUS address decode for the read mux, so no new compare is needed.
 Bit 5 of the read data has no net of its own. Its complement is the AND3
 ``_04191_``, whose only loads are the two OAI22 cells above; with
@@ -594,13 +600,15 @@ fabric reset         ``net1764``      ``rebuffer1764``, a copy of the    NAND2 (
 ~read_value[5]       ``_01592_``      AND3 ``_04191_``                  AO22 (cut from its old loads)
 ==================== ================ ================================= ==============================
 
-The ECO cuts ``_01592_`` from ``_04192_/A1`` and ``_05091_/A2``, cuts the
-eleven used spare inputs from ``spare_02_tie_low`` and the spare flop's
-clock pin from ``clknet_leaf_17_clk_core``. Every other input of the island
-stays on its tie, and every cut input is joined to a driven net in the same
-step, so no input is left floating. The script
-(``eco/1.3/eco.tcl``) looks each net up at a named pin and logs every
-change (instance, pin, old net, new net).
+The ECO cuts ``_01592_`` from ``_04192_/A1`` and ``_05091_/A2``, cuts 15
+inputs of the seven used cells from ``spare_02_tie_low`` (2, 2, 3, 2, 1, 1
+and 4 in the order of the table), and cuts the spare flop's clock pin from
+``clknet_leaf_17_clk_core``. The OAI22's B2 is the one input of a used cell
+that stays on the tie. Every other input of the island stays on its tie,
+and every cut input is joined to a driven net in the same step, so no input
+is left floating. The script (``eco/1.3/eco.tcl``) looks each net up at a
+named pin, logs every change (instance, pin, old net, new net), and stops if
+any input of a used cell but that B2 is still on one of the island's ties.
 
 Island, clock and wire
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -620,17 +628,38 @@ leaf of ``clk_fab``, ``clknet_leaf_4_port_clk_fab``, whose buffer is 3.7 um
 away and which already clocks register bits of ``u_regs``. The leaf of
 ``u_regs.pm_trip`` (leaf 5) is 7 um further. On the extracted layout the new
 register's clock arrives within 1.4 ps of every register it talks to
-(``pm_trip``, ``read_hold[5]``, ``write_phase`` and ``phase_addr``) at both
-corners, so the move adds no skew worth a margin. Its shortest path, from
-``pm_trip`` through the OAI22, NAND2 and INVx2, holds by 40 ps at FF. The
-extra load on the leaf is one clock pin.
+(``pm_trip``, ``read_hold[5]``, ``write_phase``, ``phase_addr`` and the
+fabric reset's ``u_fab_reset.running``) at both corners, so the move adds no
+skew worth a margin. The leaf is driven from ``clk_fab``'s root by buffers
+alone, with no clock gate, so the register samples every cycle. The shortest
+path into it, from ``pm_trip`` through the OAI22, NAND2 and INVx2, holds by
+40 ps at FF, and the shortest out of it, through the AO22 and the OAI22 into
+``read_hold[5]``, by 36 ps. The extra load on ``clk_fab``'s leaf is one clock
+pin and 1.4 um of wire, and ``clk_core``'s leaf loses one pin; the ECO's
+timing report gives both leaves' sink arrivals before and after.
+
+Every register's bit 5 of the read data now passes one more cell (the AO22)
+and runs by way of the island, about 26 um more wire, on its way to
+``hrdata[5]`` and ``read_hold[5]``. Those paths had several hundred ps of
+slack at SS in release 1.2, and the report gives their slack before and
+after.
+
+The new register is not on a scan chain, like every spare flop. It is
+clocked in shift mode, so its value at capture follows the shifted values of
+``pm_trip``, and it feeds ``read_hold[5]`` and ``hrdata[5]``. Test patterns
+made for release 1.2 would expect bit 5 of a STATUS read to be 0, so the
+patterns must be made again on release 1.3's netlist with this register as
+a non-scan cell (integration notes, Test).
 
 Routing
 ~~~~~~~
 
-Only the nets whose pins changed are routed again: the six tapped nets,
+Only the nets whose pins changed are routed again: the five tapped nets,
 ``_01592_``, the seven new nets, the clock leaves of both domains and the
-island's tie-low net, 16 in all. The script starts an incremental global
+island's tie-low net, 16 in all. In the first build the detailed router
+also moved the wire of one untouched neighbour (``_03708_``) to clear an M2
+spacing conflict with the new wires, so sign-off's frozen check counts 17
+rerouted nets. The script starts an incremental global
 route, makes the changes, takes up each touched net's wires, ends the
 incremental route and runs detailed routing, which leaves every other wire
 as it was. If the router stops with DRT-1231 (a pin with no access point) on

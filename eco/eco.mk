@@ -81,6 +81,8 @@ $(ECO13)/final.def: $(BUILD)/ktex_top/stamps/eco13-final
 	  KTEX_FIGURES=$(ECO13)/final_figures.txt KTEX_PATHS=$(ECO13)/final_paths.txt
 	$(eco13_orfs) run RUN_SCRIPT=eco/1.3/report.tcl RUN_LOG_NAME_STEM=6_8_eco_timing \
 	  KTEX_ECO_LOG=$(ECO13)/eco_changes.tsv KTEX_ECO_TIMING=$(ECO13)/eco_timing.txt
+	$(top_orfs) run RUN_SCRIPT=eco/1.3/report.tcl RUN_LOG_NAME_STEM=6_8_eco13_timing_before KTEX_ECO_BASE=1 \
+	  KTEX_ECO_LOG=$(ECO13)/eco_changes.tsv KTEX_ECO_TIMING=$(ECO13)/eco_timing_before.txt
 	$(TOP_PICTURE) KTEX_DEF=../ktex_top_eco13/final.def.new KTEX_PICTURE=../ktex_top_eco13/ktex_top_eco13_routed.png \
 	  $(OPENROAD) -no_splash -exit $(CURDIR)/flow/ktex_top/picture.tcl > $(CURDIR)/$(ECO13)/picture_routed.log 2>&1 \
 	  || tail -5 $(ECO13)/picture_routed.log
@@ -88,3 +90,40 @@ $(ECO13)/final.def: $(BUILD)/ktex_top/stamps/eco13-final
 
 .PHONY: final-ktex_top_eco13
 final-ktex_top_eco13: $(ECO13)/final.def
+
+# abstracts of the ECO's top at each corner, each in a session of its own
+$(BUILD)/ktex_top/stamps/eco13-views: $(ECO13)/final.def FORCE
+	$(call content_stamp,$@,$(BUILD)/ktex_top/stamps/eco13-final flow/ktex_top/views.tcl $(TOP_CORNER_LIBS),)
+
+$(ECO13)/views/ktex_top.lef: $(BUILD)/ktex_top/stamps/eco13-views
+	mkdir -p $(ECO13)/views
+	for corner in slow typical fast; do \
+	  $(eco13_orfs) run RUN_SCRIPT=flow/ktex_top/views.tcl RUN_LOG_NAME_STEM=6_8_views_$$corner \
+	    KTEX_VIEWS=$(ECO13)/views KTEX_CORNER=$$corner || exit 1; \
+	done
+
+.PHONY: views-ktex_top_eco13
+views-ktex_top_eco13: $(ECO13)/views/ktex_top.lef
+
+# the views with our header, committed under views/eco13
+ECO13_VIEWS := $(addprefix $(BUILD)/views/eco13/,$(call view_names,ktex_top))
+
+$(ECO13_VIEWS): $(BUILD)/views/eco13/%: $(ECO13)/views/ktex_top.lef scripts/handoff.py
+	@mkdir -p $(BUILD)/views/eco13
+	python3 scripts/handoff.py view $(ECO13)/views/$* $@ --generator "flow/ktex_top/views.tcl (make views-ktex_top_eco13)"
+
+views: $(ECO13_VIEWS)
+
+# The nets that eco/1.3/eco.tcl taps, found and proved in the base's netlist
+# (the plan's table of nets tapped)
+eco13_address = $(foreach bit,0 1 2 3 4 5 6 7 8 9,$(if $(filter 0 1,$(bit)),,~)reg("u_regs.phase_addr[$(bit)]$$"))
+.PHONY: eco13-nets
+eco13-nets: final-ktex_top
+	python3 scripts/eco_nets.py --netlist $(BUILD)/ktex_top/final.v \
+	  --require status_select=_01545_ --require write_now=_02273_ --require hwdata5=net96 \
+	  --require pm_trip=_00962_ --require fabric_reset=net1764 \
+	  'status_select=$(subst $(eval) ,&,$(strip $(eco13_address)))' \
+	  'write_now=reg("u_regs.write_phase$$") & port("hready")' \
+	  'hwdata5=port("hwdata[5]")' \
+	  'pm_trip=reg("u_regs.pm_trip$$")' \
+	  'fabric_reset=(port("scan_mode") & port("rst_fab_n")) | (~port("scan_mode") & reg("u_fab_reset.running$$"))'

@@ -478,6 +478,21 @@ foreach {kind key} {core KTEX_SPARE_MIX port KTEX_SPARE_PORT_MIX} {
     }
     dict set wanted_mixes $kind $wanted
 }
+# Spares that an ECO has put to use, from its change log: each of their
+# inputs must be driven, and the other rules of a spare no longer apply.
+set used_spares {}
+if {[info exists env(CHECK_USED_SPARES)]} {
+    foreach log $env(CHECK_USED_SPARES) {
+        set channel [open $log]
+        gets $channel
+        while {[gets $channel line] >= 0} {
+            set name [lindex [split $line \t] 0]
+            if {[string match spare_* $name]} { dict set used_spares $name 1 }
+        }
+        close $channel
+    }
+}
+
 set islands {}
 set registers {}
 foreach inst $cells {
@@ -532,6 +547,24 @@ dict for {island members} $islands {
             if {[overlaps [list $x0 $y0 $x1 $y1] $area]} {
                 lappend faults "spare [$inst getName] lies in the channel between partitions"
             }
+        }
+
+        if {[dict exists $used_spares [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || [$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                set driven 0
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} { set driven 1 }
+                    }
+                    if {[llength [$net getBTerms]]} { set driven 1 }
+                }
+                if {!$driven} {
+                    lappend faults "spare [$inst getName]/[[$iterm getMTerm] getName], used by an ECO, has no driver"
+                }
+            }
+            continue
         }
 
         # inputs from the island's own tie cells, outputs open
@@ -612,8 +645,8 @@ foreach inst $registers {
 if {$beyond > 3} {
     lappend faults "and [expr {$beyond - 3}] more registers beyond $reach um of a spare island"
 }
-puts [format "spares: %d islands, %d cells, farthest register %.1f um from an island (%s), reach %s um" \
-    [dict size $islands] $spare_count $farthest $farthest_name $reach]
+puts [format "spares: %d islands, %d cells (%d used by ECOs), farthest register %.1f um from an island (%s), reach %s um" \
+    [dict size $islands] $spare_count [dict size $used_spares] $farthest $farthest_name $reach]
 
 foreach note $notes {
     puts "note: $note"

@@ -8,7 +8,7 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_LEVELS := ktex_lane ktex_cmap ktex_top
 scan_netlists_ktex_lane := $(BUILD)/ktex_lane/final.v
 scan_netlists_ktex_cmap := $(BUILD)/ktex_cmap/final.v
-scan_netlists_ktex_top := $(BUILD)/ktex_top/final.v $(BUILD)/ktex_lane/final.v $(BUILD)/ktex_cmap/final.v
+scan_netlists_ktex_top = $(TOP_LAYOUT)/final.v $(BUILD)/ktex_lane/final.v $(BUILD)/ktex_cmap/final.v
 
 # A check that can't reach the simulator fails.
 define need_simulator
@@ -41,22 +41,22 @@ scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
 RESULTS ?= $(BUILD)/results
 RESULT_FILES := parasitics/SS.spef parasitics/FF.spef power/instances.tsv
 
-.PHONY: $(addprefix signoff-results-,$(SCAN_LEVELS)) signoff-results
-$(addprefix signoff-results-,$(SCAN_LEVELS)): signoff-results-%:
+.PHONY: $(addprefix signoff-results-,$(SCAN_LEVELS) ktex_top_eco13) signoff-results
+$(addprefix signoff-results-,$(SCAN_LEVELS) ktex_top_eco13): signoff-results-%:
 	rm -rf $(RESULTS)/$*
 	mkdir -p $(RESULTS)/$*
 	for file in $(RESULT_FILES); do \
 	  test -s $(BUILD)/signoff/$*/$$file || { echo "FAIL: no $(BUILD)/signoff/$*/$$file; run sign-off of $* first"; exit 1; }; \
 	  cp $(BUILD)/signoff/$*/$$file $(RESULTS)/$*/$$(basename $$file) || exit 1; \
 	done
-signoff-results: $(addprefix signoff-results-,$(SCAN_LEVELS))
+signoff-results: $(addprefix signoff-results-,$(LEVELS_SIGNED))
 
-# reset of the top's RTL from an unknown state
+# reset of the released top's RTL from an unknown state
 .PHONY: four-state
-four-state:
+four-state: $(TOP_SOURCES)
 	$(need_simulator)
 	rm -rf $(CHECKS)/four_state
-	python3 scripts/four_state.py --out $(CHECKS)/four_state/files.f
+	python3 scripts/four_state.py --design $(TOP_DESIGN) --out $(CHECKS)/four_state/files.f
 	cd $(CHECKS)/four_state && $(call simulate,files.f,four_state_tb) > simulation.log 2>&1; status=$$?; \
 	  tail -3 simulation.log; test $$status -eq 0 && grep -q 'four-state reset: PASS' simulation.log
 
@@ -67,7 +67,7 @@ FLAT_RUNS := func-slow func-fast shift-slow shift-fast
 flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 
 flat_extraction = $(if $(filter slow,$(1)),SS,FF)
-flat_spef = --top $(RESULTS)/ktex_top/$(1).spef \
+flat_spef = --top $(RESULTS)/$(TOP_SIGNOFF)/$(1).spef \
   --partition u_cmap=$(RESULTS)/ktex_cmap/$(1).spef \
   $(foreach lane,0 1 2 3,--partition u_lane$(lane)=$(RESULTS)/ktex_lane/$(1).spef)
 
@@ -77,7 +77,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	python3 scripts/stitch_spef.py $(call flat_spef,$(call flat_extraction,$(word 2,$(subst -, ,$*)))) \
 	  --out $(CHECKS)/flat_timing/$*/flat.spef
 	KTEX_SPEF=$(CHECKS)/flat_timing/$*/flat.spef KTEX_LEVEL=ktex_top KTEX_MODE=$(word 1,$(subst -, ,$*)) KTEX_CORNER=$(word 2,$(subst -, ,$*)) \
-	  KTEX_BUILD=$(BUILD) KTEX_OUT=$(CHECKS)/flat_timing/$* FLOW_HOME=$(FLOW_HOME) \
+	  KTEX_BUILD=$(BUILD) KTEX_TOP_LAYOUT=$(TOP_LAYOUT) KTEX_OUT=$(CHECKS)/flat_timing/$* FLOW_HOME=$(FLOW_HOME) \
 	  $(STA) -no_splash -threads $(STA_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$*/timing.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|Found|flat timing)' $(CHECKS)/flat_timing/$*/timing.log; \
 	  cat $(CHECKS)/flat_timing/$*/clock_arrival.txt $(CHECKS)/flat_timing/$*/slack.txt 2>/dev/null; exit $$status

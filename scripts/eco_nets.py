@@ -5,8 +5,11 @@ metal-only ECO.
 Every register output, input port and macro output gets random values in
 many patterns at once, the combinational cells are evaluated from their
 Liberty functions, and each net is compared with each wanted function and
-its complement. A match is a candidate, not a proof; sign-off's equivalence
-check proves the netlist after the ECO.
+its complement. A match over the random patterns is then
+checked over every value of the inputs of both cones (the net's and the
+wanted function's), where they are at most 22 signals, and reported as
+proved; a match that could not be enumerated stays a candidate. Sign-off's
+equivalence check proves the netlist after the ECO in any case.
 
 A wanted function is a Python expression over reg("NAME"), the true value of
 the register whose instance name contains NAME, and port("NAME"), with the
@@ -71,81 +74,153 @@ def read_netlist(path):
     return cells
 
 
-def simulate(cells, functions, seed):
-    rng = random.Random(seed)
-    compiled = {master: {pin: compile(python_form(f), master + pin, "eval") for pin, f in outputs.items()}
-                for master, outputs in functions.items()}
-    values, drivers, registers = {}, {}, {}
-    for name, (master, pins) in cells.items():
-        outputs = functions.get(master, {})
-        if any("IQ" in f for f in outputs.values()):
+class Netlist:
+    """The combinational cells between register outputs, ports and macro
+    outputs, which are the sources."""
+
+    def __init__(self, cells, functions):
+        self.cells = cells
+        self.functions = functions
+        self.compiled = {master: {pin: compile(python_form(f), master + pin, "eval") for pin, f in outputs.items()}
+                         for master, outputs in functions.items()}
+        self.drivers = {}
+        self.register_nets = {}
+        for name, (master, pins) in cells.items():
+            outputs = functions.get(master, {})
             for pin in outputs:
+                if pin not in pins:
+                    continue
+                if any("IQ" in f for f in outputs.values()):
+                    self.register_nets[name] = (pins[pin], pin == "QN")
+                else:
+                    self.drivers[pins[pin]] = name
+        self.sources = {net for net, _ in self.register_nets.values()}
+
+    def cone(self, net):
+        """The source nets that a net depends on."""
+        found, seen, todo = set(), set(), [net]
+        while todo:
+            net = todo.pop()
+            if net in seen or net in ("1'b0", "1'b1"):
+                continue
+            seen.add(net)
+            name = self.drivers.get(net)
+            if name is None or net in self.sources:
+                found.add(net)
+                continue
+            master, pins = self.cells[name]
+            todo += [other for pin, other in pins.items() if pin not in self.functions[master]]
+        return found
+
+    def simulate(self, source_values, width):
+        """Every net's value, given each source's; an unlisted source is 0."""
+        mask = (1 << width) - 1
+        values = dict(source_values)
+
+        def value(net):
+            if net in values:
+                return values[net]
+            if net == "1'b1":
+                return Bits(mask)
+            name = self.drivers.get(net)
+            if name is None or net in self.sources:
+                values[net] = Bits(0)
+                return values[net]
+            master, pins = self.cells[name]
+            inputs = {pin: value(other) for pin, other in pins.items() if pin not in self.functions[master]}
+            for pin, code in self.compiled[master].items():
                 if pin in pins:
-                    values[pins[pin]] = Bits(rng.getrandbits(PATTERNS))
-                    registers[name] = Bits(~values[pins[pin]] if pin == "QN" else values[pins[pin]])
-            continue
-        for pin in outputs:
-            if pin in pins:
-                drivers[pins[pin]] = name
-
-    def value(net):
-        if net in values:
+                    values[pins[pin]] = Bits(eval(code, {"v": inputs}) & mask)
             return values[net]
-        if net == "1'b0":
-            return Bits(0)
-        if net == "1'b1":
-            return Bits(MASK)
-        name = drivers.get(net)
-        if name is None:
-            values[net] = Bits(rng.getrandbits(PATTERNS))
-            return values[net]
-        master, pins = cells[name]
-        inputs = {pin: value(net) for pin, net in pins.items() if pin not in functions[master]}
-        for pin, code in compiled[master].items():
-            if pin in pins:
-                values[pins[pin]] = Bits(eval(code, {"v": inputs}) & MASK)
-        return values[net]
 
-    sys.setrecursionlimit(100000)
-    for net in list(drivers):
-        value(net)
-    return values, registers
+        sys.setrecursionlimit(100000)
+        for net in list(self.drivers):
+            value(net)
+        return values
+
+
+def exhaustive(sources):
+    """Source values that together take every combination, one per bit."""
+    width = 1 << len(sources)
+    values = {}
+    for index, net in enumerate(sorted(sources)):
+        period = 1 << index
+        word = 0
+        for start in range(period, width, 2 * period):
+            word |= ((1 << period) - 1) << start
+        values[net] = Bits(word)
+    return values, width
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--require", action="append", default=[], metavar="NAME=NET",
+                        help="fail unless NET is proved to carry NAME or its complement")
     parser.add_argument("wanted", nargs="+", help="NAME=EXPRESSION")
     args = parser.parse_args()
+    required = dict(item.split("=", 1) for item in args.require)
+    proved = set()
 
-    cells = read_netlist(args.netlist)
-    values, registers = simulate(cells, liberty_functions(LIBRARY), args.seed)
+    netlist = Netlist(read_netlist(args.netlist), liberty_functions(LIBRARY))
+    undriven = {net for _, pins in netlist.cells.values() for net in pins.values() if net not in netlist.drivers}
+    rng = random.Random(args.seed)
+    random_values = {net: Bits(rng.getrandbits(PATTERNS)) for net in (netlist.sources | undriven) - {"1'b0", "1'b1"}}
 
-    def reg(name):
-        found = [register for register in registers if name in register]
-        if len(found) != 1:
-            raise SystemExit(f"reg({name!r}) matches {len(found)} registers")
-        return registers[found[0]]
+    def evaluate(values, expression, width):
+        global MASK
+        MASK = (1 << width) - 1
+        nets = netlist.simulate(values, width)
+        used = set()
 
-    def port(name):
-        if name not in values:
-            raise SystemExit(f"port({name!r}) is not a net of the netlist")
-        return values[name]
+        def reg(name):
+            found = [register for register in netlist.register_nets if name in register]
+            if len(found) != 1:
+                raise SystemExit(f"reg({name!r}) matches {len(found)} registers")
+            net, inverted = netlist.register_nets[found[0]]
+            used.add(net)
+            return Bits(~nets[net] if inverted else nets[net])
 
-    by_value = {}
-    for net, bits in values.items():
-        by_value.setdefault(int(bits), []).append(net)
+        def port(name):
+            if name not in nets:
+                raise SystemExit(f"port({name!r}) is not a net of the netlist")
+            used.add(name)
+            return nets[name]
+
+        return eval(expression, {"reg": reg, "port": port}), nets, used
+
     missing = 0
     for wanted in args.wanted:
         name, _, expression = wanted.partition("=")
-        bits = eval(expression, {"reg": reg, "port": port})
-        equal = sorted(by_value.get(int(bits), []))
-        inverse = sorted(by_value.get(int(~bits), []))
-        print(f"{name}: equal {', '.join(equal) or '-'}; inverted {', '.join(inverse) or '-'}")
-        missing += not (equal or inverse)
-    print(f"{len(args.wanted) - missing} of {len(args.wanted)} functions found in {PATTERNS} random patterns")
-    return 1 if missing else 0
+        bits, nets, used = evaluate(random_values, expression, PATTERNS)
+        by_value = {}
+        for net, value in nets.items():
+            by_value.setdefault(int(value), []).append(net)
+        matches = [(net, False) for net in by_value.get(int(bits), [])] + \
+                  [(net, True) for net in by_value.get(int(~bits), [])]
+        if not matches:
+            print(f"{name}: no net")
+            missing += 1
+            continue
+        for net, inverted in sorted(matches):
+            sources = netlist.cone(net) | used
+            relation = "inverted" if inverted else "equal"
+            if len(sources) > 22:
+                print(f"{name}: {relation} {net} (candidate, {len(sources)} inputs)")
+                continue
+            values, width = exhaustive(sources)
+            wanted_bits, exact, _ = evaluate(values, expression, width)
+            target = ~wanted_bits if inverted else wanted_bits
+            verdict = "proved" if int(exact[net]) == int(target) else "REFUTED"
+            if verdict == "proved":
+                proved.add((name, net))
+            print(f"{name}: {relation} {net} ({verdict} over all {width} values of {len(sources)} inputs)")
+    print(f"{len(args.wanted) - missing} of {len(args.wanted)} functions found")
+    unproved = [f"{name}={net}" for name, net in required.items() if (name, net) not in proved]
+    for item in unproved:
+        print(f"FAIL: {item} is not proved")
+    return 1 if missing or unproved else 0
 
 
 if __name__ == "__main__":

@@ -20,8 +20,14 @@ if {$level eq "ktex_top"} {
 # inputs, all checked before any is read
 set missing {}
 set netlists {}
-foreach level_name [concat [dict keys $placements] $level] {
+foreach level_name [dict keys $placements] {
     lappend netlists $build/$level_name/final.v
+}
+# The released top may be an ECO of the built one, in a folder of its own.
+if {$level eq "ktex_top" && [info exists env(KTEX_TOP_LAYOUT)]} {
+    lappend netlists $env(KTEX_TOP_LAYOUT)/final.v
+} else {
+    lappend netlists $build/$level/final.v
 }
 foreach path [concat $netlists constraints/${level}_$mode.sdc] {
     if {![file exists $path]} { lappend missing $path }

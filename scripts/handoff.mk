@@ -23,8 +23,9 @@ views: $(BUILT_VIEWS)
 # The committed views are copies of the built ones, which sign-off's rebuilt
 # check compares them with.
 update-views: views
-	mkdir -p views
+	mkdir -p views views/eco13
 	cp $(BUILT_VIEWS) views/
+	cp $(ECO13_VIEWS) views/eco13/
 
 # Hand-off of one level. The SPEF files come from the level's last whole
 # sign-off run, so that run must have passed on the layout handed off.
@@ -35,28 +36,40 @@ handoff_blocks_ktex_top := ktex_lane ktex_cmap
 handoff_signed_ktex_top := $(foreach block,ktex_lane ktex_cmap,$(BUILD)/$(block)/final.gds \
   $(addprefix $(BUILD)/$(block)/views/,$(call view_names,$(block))))
 
+# The top handed off is the released one: release 1.3's is the ECO of eco/1.3
+# on release 1.2's top, with its own sign-off run, views, database and change
+# log (TOP_LAYOUT, TOP_SIGNOFF).
+handoff_final = $(if $(filter ktex_top,$(1)),$(if $(filter $(BUILD)/ktex_top,$(TOP_LAYOUT)),final-ktex_top,final-ktex_top_eco13),final-$(1))
+handoff_layout = $(call level_layout,$(1))
+handoff_signoff = $(if $(filter ktex_top,$(1)),$(TOP_SIGNOFF),$(1))
+handoff_views = $(if $(and $(filter ktex_top,$(1)),$(filter-out $(BUILD)/ktex_top,$(TOP_LAYOUT))),$(BUILD)/views/eco13,$(BUILD)/views)
+handoff_orfs = $(if $(and $(filter ktex_top,$(1)),$(filter-out $(BUILD)/ktex_top,$(TOP_LAYOUT))),$(eco13_orfs),$(call orfs,$(1)))
+handoff_changes = $(wildcard $(call handoff_layout,$(1))/eco_changes.tsv)
+
 define handoff_rules
 .PHONY: handoff-$(1)
-handoff-$(1): final-$(1) views
+handoff-$(1): $(call handoff_final,$(1)) views
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
-	python3 scripts/handoff.py signed $(1) $(BUILD)/signoff/$(1)/report.json \
-	  $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(handoff_signed_$(1))
+	python3 scripts/handoff.py signed $(1) $(BUILD)/signoff/$$(call handoff_signoff,$(1))/report.json \
+	  $$(call handoff_layout,$(1))/final.def $$(call handoff_layout,$(1))/final.gds $(handoff_signed_$(1))
 
-	python3 scripts/handoff.py merge --top $(BUILD)/$(1)/final.gds \
+	python3 scripts/handoff.py merge --top $$(call handoff_layout,$(1))/final.gds \
 	  $(foreach block,$(handoff_blocks_$(1)),--block $(block)=$(BUILD)/$(block)/final.gds) \
 	  $(addprefix --lef ,$(BLACK_BOX_LEFS)) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --out $(HANDOFF)/$(1)/$(1).gds
 
-	cp $(addprefix $(BUILD)/views/,$(call view_names,$(1))) $(HANDOFF)/$(1)/
-	python3 scripts/handoff.py spares $(1) $(BUILD)/$(1)/final.def $(HANDOFF)/$(1)/$(1)_spares.txt
-	cat $(BUILD)/$(1)/final.v $(foreach block,$(handoff_blocks_$(1)),$(BUILD)/$(block)/final.v) > $(HANDOFF)/$(1)/$(1).v
+	cp $$(addprefix $$(call handoff_views,$(1))/,$(call view_names,$(1))) $(HANDOFF)/$(1)/
+	python3 scripts/handoff.py spares $(1) $$(call handoff_layout,$(1))/final.def $(HANDOFF)/$(1)/$(1)_spares.txt \
+	  $$(addprefix --used ,$$(call handoff_changes,$(1)))
+	$$(if $$(call handoff_changes,$(1)),cp $$(call handoff_changes,$(1)) $(HANDOFF)/$(1)/$(1)_eco_changes.tsv)
+	cat $$(call handoff_layout,$(1))/final.v $(foreach block,$(handoff_blocks_$(1)),$(BUILD)/$(block)/final.v) > $(HANDOFF)/$(1)/$(1).v
 	for corner in SS TT FF; do \
-	  cp $(BUILD)/signoff/$(1)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef || exit 1; \
+	  cp $(BUILD)/signoff/$$(call handoff_signoff,$(1))/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$$corner.spef || exit 1; \
 	done
 
 	for mode in func shift; do \
-	  $$(call orfs,$(1)) run RUN_SCRIPT=flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=6_9_handoff_sdc_$$$$mode KTEX_MODE=$$$$mode \
-	    KTEX_SPEF=$(BUILD)/signoff/$(1)/parasitics/SS.spef KTEX_SDC=$(HANDOFF)/$(1)/written_$$$$mode.sdc || exit 1; \
+	  $$(call handoff_orfs,$(1)) run RUN_SCRIPT=flow/common/handoff_sdc.tcl RUN_LOG_NAME_STEM=6_9_handoff_sdc_$$$$mode KTEX_MODE=$$$$mode \
+	    KTEX_SPEF=$(BUILD)/signoff/$$(call handoff_signoff,$(1))/parasitics/SS.spef KTEX_SDC=$(HANDOFF)/$(1)/written_$$$$mode.sdc || exit 1; \
 	  python3 scripts/handoff.py sdc $(HANDOFF)/$(1)/written_$$$$mode.sdc $(HANDOFF)/$(1)/$(1)_$$$$mode.sdc \
 	    --title "Constraints of $(1) in $$$$mode mode, from constraints/$(1)_$$$$mode.sdc" || exit 1; \
 	  rm $(HANDOFF)/$(1)/written_$$$$mode.sdc; \
@@ -81,7 +94,7 @@ handoff: $(addprefix handoff-,$(VIEW_LEVELS)) handoff-tdsensor
 # (scripts/spare_map.py); the committed runs/ktex_spares.png is its output.
 .PHONY: spare-map
 spare-map:
-	python3 scripts/spare_map.py --def $(BUILD)/ktex_top/final.def \
+	python3 scripts/spare_map.py --def $(TOP_LAYOUT)/final.def \
 	  --block ktex_lane=$(BUILD)/ktex_lane/final.def --block ktex_cmap=$(BUILD)/ktex_cmap/final.def \
 	  $(addprefix --lef ,$(BLACK_BOX_LEFS) views/ktex_lane.lef views/ktex_cmap.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef) --out runs/ktex_spares.png

@@ -215,13 +215,25 @@ def spares(args):
                        text, re.M)
     if not found:
         fail(f"{args.def_file} holds no spare cells")
+    used = {}
+    for log in args.used:
+        for line in Path(log).read_text().splitlines()[1:]:
+            name = line.split("\t")[0]
+            if name.startswith("spare_"):
+                used[name] = Path(log).parent.name
+    names = {name for name, *_ in found}
+    for name in used:
+        if name not in names:
+            fail(f"{name}, used by an ECO, is not a spare cell of {args.def_file}")
     lines = [f"# Spare cells of {args.level}, from its routed layout (scripts/handoff.py, make handoff).",
              "# Location is the cell's lower-left corner in um, in the level's own coordinates.",
-             f"{'instance':<28} {'cell':<26} {'x_um':>9} {'y_um':>9} orient"]
+             "# Use is 'spare', or 'used' for a cell that an ECO has wired into the logic.",
+             f"{'instance':<28} {'cell':<26} {'x_um':>9} {'y_um':>9} orient use"]
     for name, cell, x, y, orient in sorted(found):
-        lines.append(f"{name:<28} {cell:<26} {int(x) / units:>9.3f} {int(y) / units:>9.3f} {orient}")
+        use = "used" if name in used else "spare"
+        lines.append(f"{name:<28} {cell:<26} {int(x) / units:>9.3f} {int(y) / units:>9.3f} {orient:<6} {use}")
     Path(args.output).write_text("\n".join(lines) + "\n")
-    print(f"spares: {len(found)} cells of {args.level}")
+    print(f"spares: {len(found)} cells of {args.level}, {len(used)} used by ECOs")
 
 
 def manifest(args):
@@ -280,6 +292,7 @@ def main():
     step.add_argument("level")
     step.add_argument("def_file")
     step.add_argument("output")
+    step.add_argument("--used", action="append", default=[], help="an ECO's change log")
     step.set_defaults(run=spares)
 
     step = steps.add_parser("manifest")

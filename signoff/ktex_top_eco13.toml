@@ -112,3 +112,46 @@ modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
 
+# deliberate faults of the own checks, on the released top
+[[fault]]
+name = "fill_valid_no_reset"
+patch = "tests/cases/faults/fill_valid_no_reset.patch"
+command = "make four-state"
+says = "four-state reset: FAIL"
+
+# The patch cuts the shift clock's period, so the fault is judged in shift
+# mode at SS.
+[[fault]]
+name = "shift_period_cut"
+patch = "tests/cases/faults/shift_period_cut.patch"
+command = "make flat-timing-shift-slow"
+says = "flat timing of ktex_top (shift, slow): FAIL"
+needs = ["build/ktex_top_eco13/final.v", "build/ktex_lane/final.v", "build/ktex_cmap/final.v",
+  "build/results/ktex_top_eco13/SS.spef", "build/results/ktex_lane/SS.spef",
+  "build/results/ktex_cmap/SS.spef"]
+release = true
+
+[[fault]]
+name = "cell_in_sensor_halo"
+build = "python3 tests/cases/faults/cell_in_sensor_halo.py build/ktex_top_eco13/final.def"
+command = "make check-floorplan-ktex_top"
+says = "lies in the halo of u_sensor"
+needs = ["build/ktex_top_eco13/final.def", "build/ktex_top_eco13/eco_changes.tsv",
+  "build/ktex_lane/final.def", "build/ktex_cmap/final.def"]
+release = true
+
+# An ECO that moves a cell, even by one site, is no longer metal only.
+[[fault]]
+name = "eco_moves_a_spare"
+build = "python3 tests/cases/faults/eco_moves_a_spare.py build/ktex_top_eco13/final.def"
+fails = "frozen"
+needs = ["build/ktex_top_eco13/final.def", "build/ktex_top/final.def"]
+
+# committed views of the released top, compared with the ones built from its layout
+[[rebuilt]]
+committed = "views/eco13/ktex_top.lef"
+built = "build/views/eco13/ktex_top.lef"
+
+[[rebuilt]]
+committed = "views/eco13/ktex_top_*.lib"
+built = "build/views/eco13/ktex_top_*.lib"

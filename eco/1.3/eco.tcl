@@ -180,7 +180,18 @@ move_pin $read_gate Y $net_read_data_n_eco
 move_pin _04192_ A1 $net_read_data_n_eco
 move_pin _05091_ A2 $net_read_data_n_eco
 
-foreach name [list $nand_clear $nor_clear $next $reset_gate $reset_invert $flop $read_gate] {
+# Every input of a used cell is now driven by the logic, but the OAI22's B2,
+# which stays on the tie low on purpose.
+set used [list $nand_clear $nor_clear $next $reset_gate $reset_invert $flop $read_gate]
+foreach tie [list $tie_low $tie_high] {
+  foreach iterm [$tie getITerms] {
+    set name [[$iterm getInst] getName]
+    if {$name in $used && "$name/[[$iterm getMTerm] getName]" ne "$next/B2"} {
+      error "ECO: $name/[[$iterm getMTerm] getName] is still on [$tie getName]"
+    }
+  }
+}
+foreach name $used {
   [$block findInst $name] setDoNotTouch 1
 }
 close $log

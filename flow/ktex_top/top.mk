@@ -149,8 +149,10 @@ check_lefs_ktex_cmap := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/l
 check_lefs_ktex_top := $(TOP_VIEWS)
 LEVELS := ktex_lane ktex_cmap ktex_top
 
-# Each level's routed layout once it exists, its placed one until then
-layout_def = $(firstword $(wildcard $(BUILD)/$(1)/final.def) $(BUILD)/$(1)/placed.def)
+# Each level's routed layout once it exists, its placed one until then. The
+# top's routed layout is the released one (TOP_LAYOUT).
+level_layout = $(if $(filter ktex_top,$(1)),$(TOP_LAYOUT),$(BUILD)/$(1))
+layout_def = $(firstword $(wildcard $(call level_layout,$(1))/final.def) $(BUILD)/$(1)/placed.def)
 
 # A partition's floorplan is checked as placed, since fill cells would count
 # in its density, and the top's as routed, so that fill in a channel or in
@@ -160,6 +162,7 @@ floorplan_def = $(if $(filter ktex_top,$(1)),$(call layout_def,$(1)),$(BUILD)/$(
 .PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level))
 $(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%:
 	CHECK_LEVEL=$* CHECK_DEF=$(call floorplan_def,$*) CHECK_LEFS="$(check_lefs_$*)" FLOW_HOME=$(FLOW_HOME) \
+	  CHECK_USED_SPARES="$(if $(filter ktex_top,$*),$(wildcard $(TOP_LAYOUT)/eco_changes.tsv))" \
 	  CHECK_PARTITION_DEFS="$(if $(filter ktex_top,$*),$(foreach level,$(PARTITIONS),$(level)=$(call layout_def,$(level))))" \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 

@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-BUILT = Path("build/ktex_top/final.def")
+BUILT = Path(sys.argv[1] if len(sys.argv) > 1 else "build/ktex_top/final.def")
 SENSOR_LEF = Path("macros/tdsensor/tdsensor.lef")
 
 text = BUILT.read_text()
