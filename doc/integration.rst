@@ -7,13 +7,52 @@ cmap partition, the four lane partitions, the top-level logic and the
 analog team's sensor. The chip sees only the pins and supply pins below,
 and what the ports do is in the interface specification.
 
-Figures come from run 023, the clean build and sign-off of release 1.2
-(commit ``8bc10e5``, the layouts with spare cells), unless a table or
-paragraph names another source. Its layouts are byte-equal to those of run
+Release 1.3 changes the top in metal only (see Release 1.3 below). Figures
+of the top that the change moves come from run 025, its first whole
+sign-off, and the others from run 023, the clean build and sign-off of
+release 1.2 (commit ``8bc10e5``, the layouts with spare cells), unless a
+table or paragraph names another source. Its layouts are byte-equal to those of run
 021, and run 024 holds the release runs and the hand-off of the same
 build. Release 1.1's figures are in run 018's and run 020's records. Each
 figure is
 given once, in a table, so that a later run can replace it in one place.
+
+Release 1.3
+-----------
+
+Release 1.3 adds one register bit, ``STATUS.trip_seen`` (interface
+specification, Configuration and registers), and changes nothing else that
+the chip sees. It was made on release 1.2's routed top in metal alone, from
+seven spare cells of the island ``spare_02``, so that chips can take it
+with a change of metal and via masks only.
+
+- The pins, their shapes and order, the outline, the supply pins and the
+  LEF abstract are release 1.2's; the LEF differs only in its header.
+- No cell was added, removed, resized or moved, fill included. Sign-off's
+  frozen check compares the routed layout with release 1.2's and finds
+  0 cells added, removed, resized or moved and 17 nets routed again (run
+  025).
+- In the top's own GDS only M2 to M6 and the vias V1 to V5 change, around
+  ``spare_02`` and the register block, in the west region. The lane and
+  cmap GDS are byte-equal to release 1.2's, and so are their netlists,
+  SPEF, Liberty and LEF.
+- The top's netlist, SPEF, Liberty and SDC of the hand-off are written
+  from the ECO's layout (views committed under ``views/eco13``). The
+  Liberty views were written again from the extracted layout, so their
+  table indexes and values move by small amounts throughout, and their
+  structure is that of release 1.2's.
+- Test patterns must be made again (see Test).
+
+The hand-off folder ``ktex_top`` also holds the ECO's change log
+(``ktex_top_eco_changes.tsv``: instance, pin, old net, new net), and its
+spare list marks the seven cells as used. A later fix is made the same way:
+the frozen flow rebuilds the released database, ``make eco13-base``-style
+digests show it equal to the release, and a script in the style of
+``eco/1.3/eco.tcl`` starts from the ``eco13`` flow variant's final
+database, taps nets found with ``scripts/eco_nets.py``, and reroutes only
+the nets it touches. ``spare_02`` still has one INVx2, one NOR2x1, the
+AOI22x1, the XOR2x1, two DFFHQNx1 and both DFFASRHQNx1, and the other five
+islands of the top are untouched.
 
 Outline and orientation
 -----------------------
@@ -449,6 +488,11 @@ pixel is unresolved. After the residency map changes, software writes
 ``INVALIDATE``. Pixels that missed before it may still get values requested
 before it, and every lookup after it gets values requested after it.
 
+``STATUS.trip_seen`` (release 1.3) records a trip that came and went
+between two polls. Software reads ``STATUS``, acts on bit 5, and clears it
+by writing ``0x20`` to ``STATUS``. A trip that is still present sets it
+again at once.
+
 Test
 ----
 
@@ -459,6 +503,14 @@ the reset synchronizers are bypassed, so the reset pins act on their domains
 directly. The shift mode's constraints leave ``scan_en`` free, so capture at
 100 MHz is timed as well. Capture at the functional clock rates is not
 constrained, and no test patterns have been generated for the block.
+
+From release 1.3 the register ``spare_02_dffhqnx1_0`` (``STATUS.trip_seen``)
+is a functional register that is not on a chain. It is clocked by
+``clk_fab`` in shift mode too, so at capture it holds a value that follows
+the shifted ``pm_trip`` register, and it feeds the capture of
+``u_regs.read_hold[5]`` and the ``hrdata[5]`` pin. Patterns must treat it
+as a non-scan cell; patterns made for release 1.2 would expect STATUS bit
+5 to read 0.
 
 The chain lengths come from the scan shift simulation of the routed
 netlists (run 009), which traced 18,398 scan flops on the chains, all the

@@ -474,10 +474,12 @@ phase. If ``pm_trip`` is 1 during that data phase, the bit stays 1, because a
 set wins over a clear. A write with bit 5 = 0, and a write to any other
 address, leave it as it is, and the other bits of ``STATUS`` stay read-only.
 A read returns the value that the bit holds during the read's data phase, so
-a change at the edge that ends the data phase shows in the next read. Only
-``rst_fab_n`` clears the bit. The sensor and core resets leave it, because it
-records a trip that has happened; the reading's valid bit, and with it
-``pm_trip``, already drop on a sensor reset.
+a rise at the edge that ends the data phase shows in the next read, and a
+read right after a clearing write returns 0 unless a trip set the bit
+again. Bits 31:6 read 0. Only ``rst_fab_n`` clears the bit, when the fabric
+logic enters reset (see Resets). The sensor and core resets leave it,
+because it records a trip that has happened; the reading's valid bit, and
+with it ``pm_trip``, already drop on a sensor reset.
 
 A reading is valid from the first strobe after the sensor was enabled. It
 becomes invalid when ``SNS_CTRL.en`` is written 0 (at once in the fabric
