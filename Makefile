@@ -3,6 +3,16 @@
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
 
+# The top that is released and that the own checks judge: release 1.3 is
+# release 1.2's top with the metal-only ECO of eco/1.3 (eco/eco.mk). Set
+# TOP_LAYOUT=build/ktex_top, TOP_SIGNOFF=ktex_top and TOP_DESIGN=designs/ktex_top.json
+# to judge the base.
+TOP_LAYOUT ?= $(BUILD)/ktex_top_eco13
+TOP_SIGNOFF ?= ktex_top_eco13
+TOP_DESIGN ?= designs/ktex_top_eco13.json
+TOP_SOURCES ?= eco13-sources
+LEVELS_SIGNED = ktex_lane ktex_cmap $(TOP_SIGNOFF)
+
 include tools/flow.mk
 include tools/mutants.mk
 -include model/murphi/model.mk
@@ -38,15 +48,6 @@ help:
 
 LEVELS_ALL := ktex_lane ktex_cmap ktex_top
 
-# The top that is released and that the own checks judge: release 1.3 is
-# release 1.2's top with the metal-only ECO of eco/1.3 (eco/eco.mk). Set
-# TOP_LAYOUT=build/ktex_top, TOP_SIGNOFF=ktex_top and TOP_DESIGN=designs/ktex_top.json
-# to judge the base.
-TOP_LAYOUT ?= $(BUILD)/ktex_top_eco13
-TOP_SIGNOFF ?= ktex_top_eco13
-TOP_DESIGN ?= designs/ktex_top_eco13.json
-TOP_SOURCES ?= eco13-sources
-LEVELS_SIGNED := ktex_lane ktex_cmap $(TOP_SIGNOFF)
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 # sign-off's source checks of one level, on CI_FUNCTION_CORES_LEVEL cores

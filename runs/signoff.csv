@@ -46,3 +46,20 @@ ktex_top,setup_slack_ns,0.020269
 ktex_top,synth_cells,3722
 ktex_top,timed_endpoints,8884
 ktex_top,wire_length_um,51164
+ktex_top_eco13,bench_cycles,7400
+ktex_top_eco13,bench_hit_latency,10
+ktex_top_eco13,bench_pixels_per_kcycle,4000
+ktex_top_eco13,cell_area_um2,785.06
+ktex_top_eco13,core_area_um2,40212.4
+ktex_top_eco13,die_area_um2,40212.4
+ktex_top_eco13,excepted_endpoints,1540
+ktex_top_eco13,exceptions,25
+ktex_top_eco13,gpixels_per_s,4.5045
+ktex_top_eco13,hold_slack_ns,0.005754
+ktex_top_eco13,max_delays_ns,12.888
+ktex_top_eco13,period_ns,0.888
+ktex_top_eco13,power_mw,31.8897
+ktex_top_eco13,setup_slack_ns,0.019937
+ktex_top_eco13,synth_cells,3689
+ktex_top_eco13,timed_endpoints,8886
+ktex_top_eco13,wire_length_um,51197
