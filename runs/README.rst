@@ -86,3 +86,6 @@ ImageMagick before they are committed.
    024, ktex_cmap, release 1.2 PASS (2 of 2 faults), +48.6, 0, +8.3, , 0, 36695, 5594.4, 024_release_1_2
    024, ktex_top, release 1.2 PASS (3 of 3 faults), +20.3, 0, +5.7, , 0, 5813, 785.1, 024_release_1_2
    024, all, "release 1.2 DRC draws, every one clean: lane 44/45, cmap 116/160, top 338/437 windows", , , , , 0, , , 024_release_1_2
+   025, ktex_top_eco13, "metal-only ECO of release 1.2's top (7 spares, 16 nets routed again, 0 router violations)", +19.9, 0, +5.8, none, 0, 5813, 785.1, 025_eco_trip_seen
+   025, ktex_top_eco13, "whole sign-off with --record: 31 passed, faults missed fill_valid_no_reset (Makefile order), then 2 of 2", +19.9, 0, +5.8, , 0, 5813, 785.1, 025_eco_trip_seen
+   025, ktex_top_eco13, "own checks on the ECO: scan shift, four-state, flat timing (4 of 4), layout checks pass", +2.1, , +5.7, , , , , 025_eco_trip_seen
