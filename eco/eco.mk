@@ -127,3 +127,10 @@ eco13-nets: final-ktex_top
 	  'hwdata5=port("hwdata[5]")' \
 	  'pm_trip=reg("u_regs.pm_trip$$")' \
 	  'fabric_reset=(port("scan_mode") & port("rst_fab_n")) | (~port("scan_mode") & reg("u_fab_reset.running$$"))'
+
+# Picture of the ECO's metal over the base's routing, committed as
+# runs/ktex_top_eco13.png
+.PHONY: eco13-picture
+eco13-picture: final-ktex_top_eco13
+	$(PYTHON_EXE) scripts/eco_picture.py $(BUILD)/ktex_top/final.gds $(ECO13)/final.gds $(ECO13)/eco_picture.png
+	convert $(ECO13)/eco_picture.png -colors 128 runs/ktex_top_eco13.png
