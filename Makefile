@@ -122,7 +122,7 @@ ci: $(addprefix ci-job-ci-function-,$(LEVELS_SIGNED)) ci-layout-cores
 # shown equal to it by its digests, so its own sign-off is not run again.
 .PHONY: signoff
 signoff: final-ktex_lane final-ktex_cmap views-ktex_lane views-ktex_cmap final-ktex_top views-ktex_top \
-  eco13-base final-ktex_top_eco13 views-ktex_top_eco13 views
+  eco13-base final-ktex_top_eco13 views-ktex_top_eco13 views $(TOP_SOURCES) $(if $(TOP_SOURCES),synth-ktex_top_eco13 eco13-nets)
 	status=0; \
 	for level in $(LEVELS_SIGNED); do \
 	  signoff run signoff/$$level.toml || status=1; \
