@@ -625,7 +625,9 @@ Hand-off files
 
 ``make handoff`` collects the block in ``build/handoff/``, one folder for
 each level (``ktex_top``, ``ktex_lane``, ``ktex_cmap``) and one for the
-sensor. A manifest there lists every file with its size and the commit it
+sensor. The top's folder holds release 1.3's top, the ECO of release 1.2's,
+with its own sign-off run, and its LEF and Liberty are those under
+``views/eco13``. A manifest there lists every file with its size and the commit it
 was built from. The step stops unless each level's last whole sign-off run
 passed on the same layout. The LEF and Liberty views of the three levels are
 also committed under ``views/``.
@@ -637,6 +639,9 @@ Folder                         Files
                                Liberty at ss, tt and ff, SDC of func and shift
 ``ktex_cmap``, ``ktex_lane``   the same for each partition
 ``tdsensor``                   LEF, Liberty at ss, tt and ff, behavioural model
-(each level's folder)          ``LEVEL_spares.txt``, the spare cells
+(each level's folder)          ``LEVEL_spares.txt``, the spare cells, those
+                               that an ECO wired marked used
+``ktex_top``                   ``ktex_top_eco_changes.tsv``, release 1.3's
+                               change log (instance, pin, old net, new net)
 (top folder)                   ``manifest.txt``
 ============================== ==============================================

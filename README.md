@@ -11,20 +11,42 @@ analog team's thermal and droop sensor.
 
 ![Routed top level](runs/ktex_top_routed.png)
 
-**Status: release 1.2 is commit `8bc10e5` (tag `v1.2`), signed off at
-every level.** It adds islands of spare cells at every level so that a
-functional fix can be made in metal alone: 10 in each lane, 36 in the cmap
-and 6 at the top (plan, Spare cells; picture `runs/ktex_spares.png`). The
-RTL, testbench, constraints and outline are release 1.1's. A clean
-checkout of the release commit ran `make signoff` to exit 0 (run 023):
-SIGNOFF PASS at the lane, the cmap and the top, and every own check
-passing, flat timing in both modes at SS and FF included. On that build
-the lane, the cmap and the top each passed a whole `signoff run
---release` with every deliberate fault caught, `make handoff` wrote the
-hand-off files with each level's spare list, and the extra DRC draws
-covered lane 44 of 45, cmap 116 of 160 and top 338 of 437 windows with no marker in a judged rule (run 024). Later
-commits on `main` change only documents, run records and the spare
-picture's script.
+Release 1.3's metal-only change, in red over release 1.2's routing in the
+top's west region (`make eco13-picture`):
+
+![Release 1.3 ECO](runs/ktex_top_eco13.png)
+
+**Status: release 1.3 is commit `b19b783` (tag `v1.3`), signed off at every level.** It adds
+one register bit, `STATUS.trip_seen` (interface specification,
+Configuration and registers), made as a chip team makes a post-tape-out
+fix: in metal alone, on release 1.2's routed top, from seven spare cells
+of the island `spare_02` (plan, Metal-only ECO 1.3). The frozen RTL, bench
+and flow stay as released, so that make rebuilds release 1.2's layouts and
+checks them against their digests. The RTL change and the bench's new
+cases are patches in `eco/1.3/`, which make applies to a copy, and
+`eco/1.3/eco.tcl` rewires the base's final database as a stage of its own.
+Sign-off's frozen check finds no cell added, removed, resized or moved and
+17 nets routed again, and its equivalence checks prove the ECO's netlist
+against the patched RTL, resynthesized. The lane and the cmap are byte for
+byte release 1.2's. A checkout of
+the release with `build/` linked to an empty folder gave SIGNOFF PASS at
+the lane, the cmap and the ECO's top, with `frozen` judged, and every own
+check passing, flat timing in both modes at SS and FF included (run 026;
+its first `make signoff` call lacked the patched sources, which the
+release commit adds, and a second call finished the top in the same
+build). On that build `signoff run --release` of the top passed with all 4
+deliberate faults caught, `make handoff` wrote the hand-off with the ECO's
+change log, and DRC draws on 197 windows, all 9 that the ECO changed among
+them, were clean. The partitions' final files are byte-equal to release
+1.2's, so run 024's release runs stand for them. Later commits on `main`
+change only documents, run records and the ECO picture's make target.
+
+Release 1.2 (commit `8bc10e5`, tag `v1.2`) added islands of spare cells at
+every level: 10 in each lane, 36 in the cmap and 6 at the top (plan, Spare
+cells; picture `runs/ktex_spares.png`). A clean checkout ran `make
+signoff` to exit 0 (run 023), and the lane, the cmap and the top each passed
+a whole `signoff run --release` with every deliberate fault caught (run
+024).
 
 Release 1.1 (commit `2254409`, tag `v1.1`) carries the fixes of the hit latency bound (design review, F1
 and F2): every all-hit quad reaches its first tap within 15 cycles in every
@@ -43,22 +65,26 @@ changed twice, each with a failing test as its reason (design review
 notes, After the RTL freeze): commit `787dcd7` (`make hit-latency-misses`,
 F1) and commit `5290182` (bench run `stall_backlog`, F2). Any other RTL
 change needs a reason from a report, a review finding or a failing test.
+Release 1.3's change of the register block is not in `rtl/`: the frozen
+RTL stays as released, and the change is `eco/1.3/rtl.patch`, whose reason
+is the bench's `trip_seen` cases, which fail on the frozen RTL (run 025).
 The outline fixed with it is 220.644 x 182.250 um (1.21:1, 40,212 um2),
 derived in the plan's Floorplan section, and it is a goal of the top's
 sign-off run.
 
 ## Targets and results
 
-Figures are release 1.2's: run 021's sign-off of the layouts with spare
-cells, which run 023's clean `make signoff` of commit `8bc10e5` rebuilt
-byte for byte and whose recorded figures it matched, and the release runs
-of run 024, except where a row names another source. Release 1.1's figures
+Figures are release 1.3's: the lane's and the cmap's are release 1.2's
+(run 021's sign-off of the layouts with spare cells, which run 023's clean
+`make signoff` of commit `8bc10e5` and run 026's rebuilt byte for byte),
+and the top's are those of its ECO (run 025's sign-off, which run 026's
+clean build matched), except where a row names another source. Release 1.1's figures
 are in run 020's record and release 1.0's in run 014's. The run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +30.0, cmap +48.6, top +20.3 ps | sign-off |
-| Hold at FF, both modes | slack >= 0 | lane +13.1, cmap +8.3, top +5.7 ps | sign-off |
+| Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +30.0, cmap +48.6, top +19.9 ps (+20.3 in release 1.2) | sign-off |
+| Hold at FF, both modes | slack >= 0 | lane +13.1, cmap +8.3, top +5.8 ps | sign-off |
 | Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +2.1 ps (SS), hold +8.1 ps (FF); shift: setup +1222.5 ps (SS), hold +5.7 ps (FF) | own flat timing |
 | Port registers against the flat mean | within 30 ps | every port group within 15.9 ps at SS and 14.8 ps at FF | own flat timing |
 | Throughput | 4.5 Gpixels/s | 4.5045 (4,000 pixels per 1,000 cycles) | workload run, top's goals |
@@ -75,9 +101,36 @@ are in run 020's record and release 1.0's in run 014's. The run records are in `
 | SRAM power | 3 mW (256-word), 4 mW (1R1W) | at most 0.205 mW (256-word), 0.213 mW (1R1W) | own SRAM power check on the workload |
 | Scan | every chain shifts | 4 chains a partition, 24 at the top, all pass | own scan shift simulation |
 | Reset from an unknown state | no control output unknown | passes, 3,070 samples | own four-state simulation |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; lane 29/30 and 20/20 (mutant 9, see open items), cmap 30/30 and 18/20, top 30/30 and 19/20 | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 100%; lane 29/30 and 20/20 (mutant 9, see open items), cmap 30/30 and 18/20, top 30/30 and 19/20 (release 1.3's RTL and bench) | sign-off |
+| ECO 1.3: cells | none added, removed, resized or moved | 0, 0, 0, 0; 17 nets routed again (16 by the script, 1 moved by the router) | sign-off's frozen check |
+| ECO 1.3: base layers, ports, pins, pin order, outline | unchanged from release 1.2 | unchanged; the GDS differs on M2 to M6 and V1 to V5 in 9 windows of the west region | sign-off's frozen check; `scripts/layout_delta.py` |
+| ECO 1.3: function | the patched RTL | ECO netlist proved equal to the patched RTL resynthesized (`equiv`) and to the RTL (`rtl`) | sign-off |
+| ECO 1.3: timing against release 1.2 | as good, or each loss explained | top setup +19.9 ps (+20.3, the port budget's reference register moved by 0.4 ps); hold +5.75 (+5.73); flat timing unchanged (func +2.1 SS, +8.1 FF; shift +1222.5 SS, +5.7 FF); `hrdata[5]` +338.8 ps (+405.4, one more cell and wire) | sign-off; own flat timing; ECO timing report (run 025) |
+| ECO 1.3: spare cells left | | top 83 of 90 (`spare_02` keeps 10 of 17); lane and cmap all | own floorplan check |
 
 ## Open items
+
+- Release 1.3's test patterns: the ECO's register
+  (`spare_02_dffhqnx1_0`, `STATUS.trip_seen`) is functional but not on a
+  scan chain, and it is clocked in shift mode, so patterns must model it
+  as a non-scan cell (design review, E2; integration notes, Test). The
+  project makes no capture patterns, so this is not simulated.
+- Release 1.3 keeps the frozen RTL and bench in `rtl/` and `tb/` and holds
+  the change as patches in `eco/1.3/`, with a sign-off configuration of
+  its own (`signoff/ktex_top_eco13.toml`, with the `[frozen]` table),
+  because the requirements ask an ECO to leave the frozen design's RTL and
+  scripts as they are. `make signoff` signs off the lane, the cmap and the
+  ECO's top; the base top is release 1.2's, shown equal to it by its
+  digests, and its own configuration was not run again.
+- The bench's `trip_seen` cases run after the `registers` run as well as
+  alone (`+test=trip_seen`), because sign-off allows at most 12 bench runs.
+  Sign-off's mutant draw had no mutant in the new RTL lines. Five
+  hand-made mutants of them each failed the cases, in the four-state
+  simulator only.
+- `hrdata[5]` has 66.6 ps less setup slack than in release 1.2 (338.8 ps
+  left), because every register's bit 5 now passes the ECO's AO22.
+- The ECO script's way out of DRT-1231 (taking up an untouched net's wires
+  and routing again) has not run, since the router did not stop with it.
 
 - Lane mutant 9 changes taps only with `scan_en` high. Sign-off sets it
   aside by its scan rule only when that rule's proof ends within its CPU
@@ -122,9 +175,15 @@ are in run 020's record and release 1.0's in run 014's. The run records are in `
 - Shift mode entered with a pixel in the expander was reviewed by trace
   only; the interface specification now asks for a reset after scan mode.
 - The DRC deck runs on a sample of windows at every level. On release
-  1.2's layouts, draws with other seeds cover lane 44 of 45, cmap 116 of 160 and top 338 of 437 windows, with no marker
-  in a judged rule (run 024); windows outside every draw have not been run
-  through the deck.
+  1.2's layouts, draws with other seeds cover lane 44 of 45, cmap 116 of
+  160 and top 338 of 437 windows, with no marker in a judged rule (run
+  024). Release 1.3's top was drawn with four seeds, 197 windows, all 9 in
+  which the ECO changed the GDS among them, with no marker in a judged
+  rule (run 026). Outside those 9 windows its GDS equals release 1.2's
+  (`scripts/layout_delta.py`), so the other windows of release 1.2's draws
+  were not drawn again; windows outside every draw have not been run
+  through the deck. The ECO's wires add 4 M4.S.5 and 2 M5.S.5 markers,
+  rules that stock blocks break and sign-off does not judge.
 - The spare `DFFASRHQNx1` and `AOI22x1` cells bring markers in two rules
   that sign-off lists as broken by stock blocks and does not judge:
   LIG.SDT.S.8, new at every level, and V1.S.4 (0 or 1 marker a draw in
@@ -159,6 +218,8 @@ are in run 020's record and release 1.0's in run 014's. The run records are in `
 - `doc/integration.rst`: what the surrounding chip must do.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `model/murphi/`: the protocol models; `runs/`: the run table and records.
+- `eco/1.3/`: release 1.3's RTL and bench patches, the ECO script, its
+  timing report and release 1.2's layout digests; `eco/eco.mk` builds it.
 
 ## Building and checking
 
@@ -174,11 +235,14 @@ also says which tool runs each step.
     make model         # the protocol models, outside CI (Debian package rumur)
     make hit-latency-misses work-estimate   # the hit latency cases and the admission checker (in CI)
     make -j4 hit-latency-sweep              # every bench run kind over seeds 61 to 160 (outside CI)
+    make final-ktex_top_eco13   # release 1.3's top: the base, its digests, and the metal-only ECO
+    make eco13-nets    # the nets that the ECO taps, found and proved in the base's netlist
     make handoff       # every level's files for chip integration, after make signoff
     make update-views  # the committed LEF and Liberty in views/, from the current layouts
 
 `build/` is where everything is built; make it a link to a scratch folder.
-Sign-off is `signoff run signoff/LEVEL.toml`, partitions before the top.
+Sign-off is `signoff run signoff/LEVEL.toml`, partitions before the top;
+the released top's is `signoff/ktex_top_eco13.toml`.
 `make handoff` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of each
 level and the sensor's views into `build/handoff/`, with a manifest, and
 stops if a level's last sign-off run did not pass on the same layout.
