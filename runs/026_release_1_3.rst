@@ -35,7 +35,8 @@ sign-off and every own check in the same build. The layouts were not made
 again, since none of their inputs had changed, and the partitions' passing
 runs of the first call stand.
 
-The second call's sign-off of the ECO's top::
+The second call ended with exit 0 after 4,464 s, on a machine shared with
+the release run. Its sign-off of the ECO's top::
 
   PASS  frozen       6 of 6 items passed
   PASS  equiv        6 of 6 items passed
@@ -60,7 +61,7 @@ power, and ``make eco13-nets`` (every tapped net proved).
    "Setup at SS, lane / cmap / top (ps)", "+30.0 / +48.6 / +20.3", "+30.0 / +48.6 / +19.9"
    "Hold at FF, lane / cmap / top (ps)", "+13.1 / +8.3 / +5.73", "+13.1 / +8.3 / +5.75"
    "Flat timing, func (ps)", "setup +2.1 (SS), hold +8.1 (FF)", "setup +2.1 (SS), hold +8.1 (FF)"
-   "Flat timing, shift (ps)", "setup +1222.5 (SS), hold +5.7 (FF)", "setup +1222.5 (SS), hold +5.7 (FF)"
+   "Flat timing, shift (ps)", "setup +1222.5 (SS), hold +5.7 (FF)", "setup +1222.4 (SS), hold +5.8 (FF)"
    "Power on the workload, all levels (mW)", 31.891, 31.890
    "Static IR drop, lane / cmap / top", "0.38% / 0.26% / 1.06%", "0.38% / 0.26% / 1.06%"
    "Routed cells, lane / cmap / top", "10,522 / 36,695 / 5,813", "10,522 / 36,695 / 5,813"

@@ -89,3 +89,7 @@ ImageMagick before they are committed.
    025, ktex_top_eco13, "metal-only ECO of release 1.2's top (7 spares, 16 nets routed again, 0 router violations)", +19.9, 0, +5.8, none, 0, 5813, 785.1, 025_eco_trip_seen
    025, ktex_top_eco13, "whole sign-off with --record: 31 passed, faults missed fill_valid_no_reset (Makefile order), then 2 of 2", +19.9, 0, +5.8, , 0, 5813, 785.1, 025_eco_trip_seen
    025, ktex_top_eco13, "own checks on the ECO: scan shift, four-state, flat timing (4 of 4), layout checks pass", +2.1, , +5.7, , , , , 025_eco_trip_seen
+   026, all, "release 1.3 clean checkout: make signoff PASS at lane and cmap, ECO top failed on missing patched sources (3d70aa3)", , , , , , , , 026_release_1_3
+   026, ktex_top_eco13, "release 1.3 (b19b783): make signoff PASS with frozen judged, own checks pass", +19.9, 0, +5.8, none, 0, 5813, 785.1, 026_release_1_3
+   026, ktex_top_eco13, "release 1.3 --release PASS (4 of 4 faults), record 19 of 19", +19.9, 0, +5.8, , 0, 5813, 785.1, 026_release_1_3
+   026, ktex_top_eco13, "release 1.3 DRC draws (default, seeds 10, 3, 4), every one clean: 197/437 windows, all 9 changed ones", , , , , 0, , , 026_release_1_3

@@ -85,7 +85,7 @@ are in run 020's record and release 1.0's in run 014's. The run records are in `
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +30.0, cmap +48.6, top +19.9 ps (+20.3 in release 1.2) | sign-off |
 | Hold at FF, both modes | slack >= 0 | lane +13.1, cmap +8.3, top +5.8 ps | sign-off |
-| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +2.1 ps (SS), hold +8.1 ps (FF); shift: setup +1222.5 ps (SS), hold +5.7 ps (FF) | own flat timing |
+| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +2.1 ps (SS), hold +8.1 ps (FF); shift: setup +1222.4 ps (SS), hold +5.8 ps (FF) (run 026) | own flat timing |
 | Port registers against the flat mean | within 30 ps | every port group within 15.9 ps at SS and 14.8 ps at FF | own flat timing |
 | Throughput | 4.5 Gpixels/s | 4.5045 (4,000 pixels per 1,000 cycles) | workload run, top's goals |
 | Quad to tap on a hit | at most 15 cycles | 15, the worst over the signed-off runs that time all-hit quads (10 on the workload); at most 15 in the 12 cases of `make hit-latency-misses` (release 1.0 missed 9 of them with 16 to 22, and the limit of 9 missed `stall_backlog` with 16); 15 at worst over 1,200 sweep runs | top's goals; own listed cases; run 017 |
@@ -105,7 +105,7 @@ are in run 020's record and release 1.0's in run 014's. The run records are in `
 | ECO 1.3: cells | none added, removed, resized or moved | 0, 0, 0, 0; 17 nets routed again (16 by the script, 1 moved by the router) | sign-off's frozen check |
 | ECO 1.3: base layers, ports, pins, pin order, outline | unchanged from release 1.2 | unchanged; the GDS differs on M2 to M6 and V1 to V5 in 9 windows of the west region | sign-off's frozen check; `scripts/layout_delta.py` |
 | ECO 1.3: function | the patched RTL | ECO netlist proved equal to the patched RTL resynthesized (`equiv`) and to the RTL (`rtl`) | sign-off |
-| ECO 1.3: timing against release 1.2 | as good, or each loss explained | top setup +19.9 ps (+20.3, the port budget's reference register moved by 0.4 ps); hold +5.75 (+5.73); flat timing unchanged (func +2.1 SS, +8.1 FF; shift +1222.5 SS, +5.7 FF); `hrdata[5]` +338.8 ps (+405.4, one more cell and wire) | sign-off; own flat timing; ECO timing report (run 025) |
+| ECO 1.3: timing against release 1.2 | as good, or each loss explained | top setup +19.9 ps (+20.3, the port budget's reference register moved by 0.4 ps); hold +5.75 (+5.73); flat timing func unchanged (+2.1 SS, +8.1 FF), shift +1222.4 SS and +5.8 FF (+1222.5 and +5.7; the 0.1 ps setup loss was not traced to its path); `hrdata[5]` +338.8 ps (+405.4, one more cell and wire) | sign-off; own flat timing; ECO timing report (run 025) |
 | ECO 1.3: spare cells left | | top 83 of 90 (`spare_02` keeps 10 of 17); lane and cmap all | own floorplan check |
 
 ## Open items
@@ -129,6 +129,11 @@ are in run 020's record and release 1.0's in run 014's. The run records are in `
   simulator only.
 - `hrdata[5]` has 66.6 ps less setup slack than in release 1.2 (338.8 ps
   left), because every register's bit 5 now passes the ECO's AO22.
+- Release 1.3's clean build needed two `make signoff` calls: the first,
+  at `3d70aa3`, lacked the patched sources and their synthesis as
+  prerequisites, and the second, after the fix in `b19b783`, ran the top's
+  sign-off and the own checks in the same build (run 026). A single call of
+  `b19b783` from an empty build has not been run.
 - The ECO script's way out of DRT-1231 (taking up an untouched net's wires
   and routing again) has not run, since the router did not stop with it.
 
