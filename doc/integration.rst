@@ -617,8 +617,12 @@ Sign-off's DRC runs on a sample of windows at every level (36 of 45 in the
 lane, 36 of 160 in the cmap, 88 of 437 at the top). On release 1.2's
 layouts, draws with other seeds cover lane 44 of 45, cmap 116 of 160 and top 338 of 437 windows, with no marker in a rule
 that sign-off judges (run 024). Windows outside every draw have not been
-run. The spare ``DFFASRHQNx1`` and ``AOI22x1`` cells carry markers in two
-rules that sign-off does not judge (LIG.SDT.S.8 and V1.S.4; run 024).
+run. Release 1.3's top was drawn with four seeds on 197 windows, all 9
+windows in which the ECO changed its GDS among them, with no marker in a
+judged rule (run 026); outside those 9 windows its GDS is release 1.2's.
+The spare ``DFFASRHQNx1`` and ``AOI22x1`` cells carry markers in two
+rules that sign-off does not judge (LIG.SDT.S.8 and V1.S.4; run 024), and
+the ECO's wires add 4 M4.S.5 and 2 M5.S.5 markers, also unjudged.
 
 Hand-off files
 --------------

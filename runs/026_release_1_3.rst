@@ -4,7 +4,7 @@ Release 1.3
 Release 1.3 is release 1.2 with ``STATUS.trip_seen``, made in metal alone on
 release 1.2's routed top (plan, Metal-only ECO 1.3; run 025). Its commit is
 ``b19b783``, tagged ``v1.3``. Later commits on ``main`` change only
-documents, run records and the ECO picture's make target.
+documents and run records.
 
 Make signoff
 ------------

@@ -39,7 +39,7 @@ deliberate faults caught, `make handoff` wrote the hand-off with the ECO's
 change log, and DRC draws on 197 windows, all 9 that the ECO changed among
 them, were clean. The partitions' final files are byte-equal to release
 1.2's, so run 024's release runs stand for them. Later commits on `main`
-change only documents, run records and the ECO picture's make target.
+change only documents and run records.
 
 Release 1.2 (commit `8bc10e5`, tag `v1.2`) added islands of spare cells at
 every level: 10 in each lane, 36 in the cmap and 6 at the top (plan, Spare
