@@ -256,6 +256,11 @@ clk_sns    100 MHz   10.0        300 ps             10 ps             west, M4
 In shift mode all three clocks run at 100 MHz with 300 ps of setup and 10 ps
 of hold uncertainty.
 
+Each clock may run slower than its figure in the table, as long as every
+reset still lasts 4 cycles of ``clk_sns``, 20 of ``clk_fab`` and 45 of
+``clk_core``. Cycle counts in these documents are at the stated
+frequencies.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 
@@ -431,8 +436,12 @@ its data unchanged until it is taken. ``quad_ready``, ``tapN_valid``,
 
 Texel fetch must pair each replay or confirm with the oldest unresolved
 provisional pixel of the same lane. Replays and confirms can come after the
-final taps of later pixels. The fill responder (the memory agent that
-answers ``fill_req_*``) must return responses in request order.
+final taps of later pixels. Each tap port's ready must not wait for another
+tap port or for a replay or confirm, because a lane's replays wait behind
+its new pixels and decode issues a lookup only when every lane it feeds has
+room, so such a wait can stop the block for good. The fill responder (the
+memory agent that answers ``fill_req_*``) must return responses in request
+order.
 
 Resets
 ------
@@ -441,7 +450,8 @@ Each domain has an active-low reset pin, which may be asserted and released
 at any time while all clocks run. The block synchronizes each reset on
 assertion as well as on release and closes the ports of the domain from
 registers before its logic enters reset. The rules are in the interface
-specification, Resets.
+specification, Resets, with the first ``clk_fab`` edge at which the bus may
+start a transfer after ``rst_fab_n`` rises.
 
 ============== =========== ===================================================
 Reset          Minimum low What it does alone
@@ -469,10 +479,12 @@ applied it (about 10 ``clk_fab`` cycles after a core reset ends). Software
 then follows this order:
 
 1. Read ``STATUS`` until bit 0 (core configured) is 1 and bits 1 and 2 (core
-   and sensor in reset) are 0.
+   and sensor in reset) are 0. After a fabric reset the first transfer must
+   wait as the interface specification's Resets says.
 2. After a fabric reset, write ``CTRL``, ``SNS_CTRL`` and ``TRIP_LEVEL``
    again where other than reset values are wanted, because the reset
-   returned them to those values.
+   returned them to those values, and write ``INVALIDATE``, because one
+   written shortly before the reset may have been lost.
 3. Only then let the LOD unit send quads.
 
 Note that a fabric reset sends the reset value of ``CTRL`` to the core
@@ -488,10 +500,10 @@ pixel is unresolved. After the residency map changes, software writes
 ``INVALIDATE``. Pixels that missed before it may still get values requested
 before it, and every lookup after it gets values requested after it.
 
-``STATUS.trip_seen`` (release 1.3) records a trip that came and went
-between two polls. Software reads ``STATUS``, acts on bit 5, and clears it
-by writing ``0x20`` to ``STATUS``. A trip that is still present sets it
-again at once.
+``STATUS.trip_seen`` (release 1.3) records a trip that came and went between
+two polls. Software reads ``STATUS``, acts on bit 5 and, when it read 1,
+clears it by writing ``0x20`` to ``STATUS``. A trip that is still present
+sets it again at once.
 
 Test
 ----

@@ -137,7 +137,10 @@ arithmetic below is exact integer arithmetic on the stated widths, and
 7. Raw weight: ``p = (wa * wt) >> 15``, 16 bits, and ``w = p[15:6]``.
 8. Order: taps issue probe by probe in increasing k, and within a probe L0
    before L1. A lane with ``REWEIGHT_UNITS`` = 4 takes two probes a cycle,
-   so a cycle carries the taps of probes 2j and 2j+1.
+   so a cycle carries the taps of probes 2j and 2j+1. With
+   ``REWEIGHT_UNITS`` = 2 a lane takes one probe a cycle and pulses
+   ``rel_expand`` once a probe. The cmap's work count assumes 4, the value
+   that ``ktex_top`` uses.
 9. Weight normalization: every tap but the last of an issue carries ``w``.
    The last carries ``512`` less the sum of the others' weights in that
    issue, so the weights of every issue add up to exactly 1.0.
@@ -431,10 +434,12 @@ wait for it.
 Configuration and registers
 ---------------------------
 
-The AHB-Lite slave runs on ``clk_fab``, answers every transfer with zero wait
-states and ``hresp`` = 0, and ignores ``hsize`` (all registers are 32-bit
-words at word addresses). Writes to read-only addresses and all access to
-unmapped addresses are ignored, and unmapped addresses read 0.
+The AHB-Lite slave runs on ``clk_fab`` and answers every transfer with zero
+wait states and ``hresp`` = 0. The slave decodes ``haddr[11:2]`` and ignores
+``haddr[1:0]`` and ``hsize``, so every access reads or writes a whole
+register (a byte write to 0x005 writes ``CTRL``). Writes to read-only
+addresses and all access to unmapped addresses are ignored, and unmapped
+addresses read 0. Bits outside the listed fields read 0 and ignore writes.
 
 ======== ============= ==== ======== =====================================================
 Address  Name          Type Reset    Fields
@@ -461,37 +466,41 @@ The event counters count in the core domain, are cleared by a core reset,
 wrap at 2^32, and are copied to the fabric domain continuously, so a read
 returns a value at most a few microseconds old. The sensor readings hold the
 last strobed value. ``pm_trip`` is 1 while the reading is valid and the
-temperature code is at or above ``TRIP_LEVEL``; it follows the registered
-reading on ``clk_fab``.
+temperature code is at or above ``TRIP_LEVEL``. ``pm_trip`` changes at the
+``clk_fab`` edge at which the reading or ``TRIP_LEVEL`` that moves it is
+registered.
 
 From release 1.3, ``STATUS`` bit 5 (``trip_seen``) keeps a trip that was
 shorter than the polling interval. It is a register on ``clk_fab`` that
-samples ``pm_trip``, so it rises at the first rising edge of ``clk_fab`` after
-the one at which ``pm_trip`` rose, and a read then shows ``pm_trip`` one cycle
-before ``trip_seen``. It holds 1 after ``pm_trip`` falls, until a write to
-``STATUS`` with bit 5 = 1 clears it at the edge that ends the write's data
-phase. If ``pm_trip`` is 1 during that data phase, the bit stays 1, because a
-set wins over a clear. A write with bit 5 = 0, and a write to any other
-address, leave it as it is, and the other bits of ``STATUS`` stay read-only.
-A read returns the value that the bit holds during the read's data phase, so
-a rise at the edge that ends the data phase shows in the next read, and a
-read right after a clearing write returns 0 unless a trip set the bit
-again. Bits 31:6 read 0. Only ``rst_fab_n`` clears the bit, when the fabric
-logic enters reset (see Resets). The sensor and core resets leave it,
+samples ``pm_trip``, so it rises at the first rising edge of ``clk_fab``
+after the one at which ``pm_trip`` rose, and a read then shows ``pm_trip``
+one cycle before ``trip_seen``. It holds 1 after ``pm_trip`` falls, until a
+write to ``STATUS`` with bit 5 = 1 clears it at the edge that ends the
+write's data phase. If ``pm_trip`` is 1 during that data phase, the bit
+stays 1, because a set wins over a clear. A write with bit 5 = 0, and a
+write to any other address, leave it as it is, and the other bits of
+``STATUS`` stay read-only. A read returns the value that the bit holds
+during the read's data phase, so a rise at the edge that ends the data phase
+shows in the next read, and a read right after a clearing write returns 0
+unless a trip set the bit again. Only ``rst_fab_n`` clears the bit, when the
+fabric logic enters reset (see Resets). The sensor and core resets leave it,
 because it records a trip that has happened; the reading's valid bit, and
 with it ``pm_trip``, already drop on a sensor reset.
 
 A reading is valid from the first strobe after the sensor was enabled. It
 becomes invalid when ``SNS_CTRL.en`` is written 0 (at once in the fabric
-domain) and when the sensor domain is reset, so ``pm_trip`` never acts on a
-stale reading.
+domain) and when the sensor domain is reset. After a fabric reset alone, a
+reading that the sensor made before the reset configuration reached it can
+still show as valid for up to 80 ``clk_fab`` cycles after ``rst_fab_n``
+rises.
 
 Configuration reaches the core (CTRL and invalidate) and the sensor
 (SNS_CTRL) through handshake synchronizers. The core applies ``CTRL`` to all
-four lanes in the same cycle. Software must change ``CTRL`` only while no
-quad is in flight and no provisional pixel is unresolved. A lane reads the
-fields at more than one stage, so a change with pixels in flight can give a
-pixel a mix of old and new values.
+four lanes in the same cycle. A ``CTRL`` write is applied in the core within
+16 ``clk_fab`` cycles after its data phase ends. Software must change
+``CTRL`` only while no quad is in flight and no provisional pixel is
+unresolved. A lane reads the fields at more than one stage, so a change with
+pixels in flight can give a pixel a mix of old and new values.
 
 Sensor
 ------
@@ -523,6 +532,11 @@ edge of ``clk_core`` after ``rst_core_n`` rises, and the core ports open at
 the fourth. A transfer accepted before the ports closed is lost with the rest
 of the domain's state.
 
+After ``rst_fab_n`` rises, no transfer to the block may start before
+``hreadyout`` is 1, which it is from the fourth rising edge of ``clk_fab``
+(the address phase sampled at the fifth edge or later). An earlier transfer
+is ignored and ends with OKAY.
+
 ================ ================================================================
 Reset alone      What it does
 ================ ================================================================
@@ -534,7 +548,12 @@ Reset alone      What it does
                  value.
 ``rst_fab_n``    Returns every register to its reset value and sends the reset
                  configuration to the core and the sensor domain. ``hreadyout``
-                 is 0 during the reset. The core keeps its cache contents.
+                 is 0 during the reset. The core keeps its cache contents. It
+                 stays configured and keeps its counts, and ``quad_ready`` does
+                 not fall. ``STATUS`` bit 0 and the event counters read 0 until
+                 the core's next copy arrives, within 16 ``clk_fab`` cycles
+                 after ``rst_fab_n`` rises. An invalidate that has not reached
+                 the core may be lost.
 ``rst_sns_n``    Clears the sensor capture registers and the reading's valid
                  bit. The fabric side sends the sensor configuration again
                  when the reset ends. ``STATUS.trip_seen`` keeps its value.

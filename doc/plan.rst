@@ -275,7 +275,12 @@ written and when a far domain leaves reset, and the core keeps the cmap's
 half a 10 ns cycle of setup and hold against 200 and 100 ps, and readings
 are captured on the next rising edge after the strobe. A sequence bit
 returned with each reading lets the fabric side drop readings taken before
-its last disable reached the sensor.
+its last disable reached the sensor. This does not hold across a fabric
+reset alone, because the fabric side's bit returns to 0 while the sensor
+domain keeps its own. A reading taken before the reset configuration
+reached the sensor is then accepted whenever the two bits match, until that
+configuration arrives (interface specification, Configuration and
+registers).
 
 ============ ============ =================================================
 From         To           What crosses
