@@ -70,6 +70,17 @@ set clock_tree_built 1
 read_sdc constraints/${level}_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# The SRAMs' views are typical-only, so they take 10% each way, as in the
+# partitions' own constraints. The top's constraints cannot name them,
+# because the top alone sees the partitions as abstracts.
+set srams [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_128x64}]
+if {[llength $srams] != 3} {
+    puts "FAIL: [llength $srams] of the 3 SRAM cells found for their derate"
+    exit 1
+}
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
 # Every net with a load must carry its extracted wire, or the run is no flat
 # timing. Drivers with no load at all (unread ports, unused SRAM and adder
 # outputs) have no wire to extract.
@@ -140,7 +151,8 @@ if {$level eq "ktex_top"} {
 
 # Clock arrival of the registers on each port group against the flat mean of
 # their clock, the mean over every register of the flat design. The ASAP7
-# rule for port registers at sign-off is 30 ps, and it is the target here too.
+# rule for port registers at sign-off is 30 ps, and it is the limit here too.
+set port_limit [expr {[info exists env(KTEX_PORT_LIMIT_PS)] ? $env(KTEX_PORT_LIMIT_PS) : 30.0}]
 proc arrival {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -243,6 +255,12 @@ foreach {name clock ends} $port_groups {
         puts $skew [format "%-12s %-9s %6s" $name $clock 0]
         incr faults
         continue
+    }
+    set farthest [lindex [lsort -real -decreasing [lmap offset $offsets { expr {abs($offset)} }]] 0]
+    if {$farthest > $port_limit} {
+        puts [format "FAIL: port group %s has registers up to %.1f ps from the flat mean of %s (limit %.1f)" \
+            $name $farthest $clock $port_limit]
+        incr faults
     }
     set sum [tcl::mathop::+ {*}$offsets]
     set gate [expr {[llength $gates] ? [format %.1f [tcl::mathfunc::min {*}$gates]] : "none"}]
