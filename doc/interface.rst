@@ -427,9 +427,12 @@ GRANT to each holding lane behind that lane's last pixel. On GRANT the lane
 issues replays and confirms for its resolved queue entries in order, until
 the head is unresolved or the queue is empty, and drops ``rel_hold`` when
 the last of them has left its expander.
-The cmap accepts quads again once no lane holds. A resolved head therefore
-reaches the expander within the time the cmap needs to drain, and hits never
-wait for it.
+The cmap accepts quads again once no lane holds, and hits never wait for a
+replay. With every tap port ready from the edge at which a lane writes its
+queue head's FILL into the fill table, the head's replay or confirm has its
+first tap taken at most 30 ``clk_core`` cycles after that edge, whatever the
+traffic, unless a core reset comes between (plan, Replay wait). A head that
+resolves while its lane is granted takes at most 22.
 
 Configuration and registers
 ---------------------------

@@ -189,6 +189,54 @@ is accepted. The stall register is still set in the cycle before, so the
 taken at edge 15 (bench run ``stall_limit``). With one more 1:1 pixel queued,
 which a limit of 9 allowed, the new pixel took 16 cycles (``stall_backlog``).
 
+Replay wait
+~~~~~~~~~~~
+
+A resolved queue head waits at most 30 cycles for its replay or confirm.
+Count from the edge R at which the lane writes the head's FILL into its fill
+table to the edge at which the first tap of the replay, or the confirm, is
+taken, with every tap port ready from R on. The cmap must first stop
+admission and send every accepted pixel ahead of the lane's GRANT, and the
+lane finishes its new pixels before it expands the replay.
+
+================================ ====== ==================================================
+Term                             Cycles Bounded by
+================================ ====== ==================================================
+**Hold reaches admission**       **4**
+Head register                    1      ``head_valid`` comes two edges after a push, so a
+                                        FILL written one edge after its pixel's push
+                                        resolves the head one edge late
+``rel_hold``                     1      registered from ``head_resolved``
+Channel hold                     1      the cmap registers ``rel_hold``, and
+                                        ``grant_owed`` follows
+Last quad                        1      ``quad_ready`` is a register, so the quad offered
+                                        in that cycle is still accepted (edge A)
+**Last pixel into the expander** **9**  the hit budget's E: own arrival, work in the cmap
+                                        and work in the lane, each at most 9
+**Expansion of that pixel**      **8**  admission does not limit the cost of the quad it
+                                        takes, so the last pixel can be 16:1, and
+                                        ``grant_due`` holds GRANT until it has been sent
+**FILLs ahead of GRANT**         **3**  a FILL written from edge A on goes ahead of GRANT
+                                        in the channel (``pick_fill`` before
+                                        ``load_grant``), at most one every other cycle
+**Replay to the tap port**       **6**  registers 5 to 10
+**Wait**                         **30** 27 when no FILL is written from edge A until GRANT
+================================ ====== ==================================================
+
+With an idle cmap the wait is 14 cycles. A head that resolves while its
+lane is still granted keeps the hold and waits only for the replays ahead
+of it in the expander and the staged register, 8 cycles each, so at most
+22. Other lanes do not lengthen the wait, since each channel sends its own
+lane's GRANT. Entries behind the head that are already resolved leave in
+the same grant, each after the replays ahead of it.
+
+The bound is derived and not yet reached by a test. A probe bound into the
+RTL bench (scratch, not committed) over 760 runs of ``replay``, ``misses``,
+``conflicts``, ``mixed``, ``workload``, ``aniso16``, ``invalidate`` and
+``backpressure`` with seeds 1 to 100 (1 to 20 for ``backpressure``) saw at
+most 25 cycles with every port ready (run 027), with each term of the table
+within its figure.
+
 Memories
 --------
 
