@@ -12,15 +12,17 @@ ECO13_RESULTS := $(BUILD)/ktex_top/orfs/results/asap7/ktex_top/eco13
 ECO13_RTL_FILES = $(ECO13_SOURCES)/rtl/ktex_pkg.sv $(filter-out %/ktex_pkg.sv,$(sort $(wildcard $(ECO13_SOURCES)/rtl/*.sv)))
 eco13_orfs = $(top_orfs) FLOW_VARIANT=eco13
 
-# the frozen sources with the ECO's patches
+# The frozen sources with the ECO's patches. assertions.patch holds the
+# cmap's internal assertions, for simulation only, so no netlist changes.
 $(BUILD)/ktex_top/stamps/eco13-sources: FORCE
-	$(call content_stamp,$@,$(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv)) eco/1.3/rtl.patch eco/1.3/bench.patch,)
+	$(call content_stamp,$@,$(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv)) eco/1.3/rtl.patch eco/1.3/assertions.patch eco/1.3/bench.patch,)
 
 $(ECO13_SOURCES)/patched: $(BUILD)/ktex_top/stamps/eco13-sources
 	rm -rf $(ECO13_SOURCES)
 	mkdir -p $(ECO13_SOURCES)
 	cp -r rtl tb model $(ECO13_SOURCES)/
 	patch -p1 -s -d $(ECO13_SOURCES) < eco/1.3/rtl.patch
+	patch -p1 -s -d $(ECO13_SOURCES) < eco/1.3/assertions.patch
 	patch -p1 -s -d $(ECO13_SOURCES) < eco/1.3/bench.patch
 	touch $@
 

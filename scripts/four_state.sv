@@ -77,9 +77,10 @@ module four_state_tb;
 
   logic released = 1'b0;
 
-  // Resets at their minimum length, released together. The design's own
-  // assertions wait for the release, because its state is unknown until the
-  // synchronized resets reach it.
+  // Resets at their minimum length, released together. The design's
+  // assertions are off until the release, while its state is unknown. The
+  // cmap's would hold without this too, since each waits until its module
+  // has seen a reset at a clock edge.
   initial begin
     $timeformat(-9, 3, " ns", 12);
     $assertoff(0, dut);
