@@ -317,10 +317,14 @@ lane 3              2,655  +1.0        -5.4 to +4.8     +0.6        -5.5 to +5.9
 =================== ====== =========== ================ =========== ================
 
 Offsets are in ps from the flat mean of ``clk_core`` (run 023, release
-1.2), without the SRAMs' clock pins and with the spare flops. Every port
-group's registers lie within 15.9 ps of it at SS and 14.8 ps at FF. The partitions' budgets count from their own means and
-sign-off of the top sees the partitions through their views, while flat
-timing counts every port from the flat mean. Both pass.
+1.2, and the same in run 027), without the SRAMs' clock pins and with the
+spare flops. Flat timing fails when a register of a port group lies more
+than 30 ps from its clock's flat mean, and every group's registers lie
+within 15.9 ps of it at SS and 14.8 ps at FF. The partitions' budgets count
+from their own means and sign-off of the top sees the partitions through
+their views, while flat timing counts every port from the flat mean. Both
+pass. Flat timing derates the three SRAMs by 10% each way, as the
+partitions' constraints do.
 
 Port budgets
 ------------

@@ -93,3 +93,7 @@ ImageMagick before they are committed.
    026, ktex_top_eco13, "release 1.3 (b19b783): make signoff PASS with frozen judged, own checks pass", +19.9, 0, +5.8, none, 0, 5813, 785.1, 026_release_1_3
    026, ktex_top_eco13, "release 1.3 --release PASS (4 of 4 faults), record 19 of 19", +19.9, 0, +5.8, , 0, 5813, 785.1, 026_release_1_3
    026, ktex_top_eco13, "release 1.3 DRC draws (default, seeds 10, 3, 4), every one clean: 197/437 windows, all 9 changed ones", , , , , 0, , , 026_release_1_3
+   027, all, "rebuild of release 1.3 from an empty build: 6 of 6 base digests equal; make -j3 failed (top synthesis before the lane's views)", , , , , , , , 027_checks_after_1_3
+   027, ktex_top_eco13, "flat timing with the 30 ps port-register limit and the SRAMs at 10%: 4 of 4 pass, cmap inside +59.2 (was +67.3); fails at a 10 ps limit", +2.1, , +8.1, , , , , 027_checks_after_1_3
+   027, ktex_top_eco13, "sign-off with the cmap's assertions in the patched copy: PASS 33, gatesim 24 of 24", +19.9, 0, +5.8, none, 0, 5813, 785.1, 027_checks_after_1_3
+   027, all, "clean checkout of 3c06b12: make signoff exit 0 (PASS lane 29, cmap 29, top 33; own checks pass)", +19.9, 0, +5.8, none, 0, , , 027_checks_after_1_3

@@ -38,8 +38,22 @@ build). On that build `signoff run --release` of the top passed with all 4
 deliberate faults caught, `make handoff` wrote the hand-off with the ECO's
 change log, and DRC draws on 197 windows, all 9 that the ECO changed among
 them, were clean. The partitions' final files are byte-equal to release
-1.2's, so run 024's release runs stand for them. Later commits on `main`
-change only documents and run records.
+1.2's, so run 024's release runs stand for them.
+
+**Since release 1.3** `main` changes checks and documents, and no layout.
+Flat timing now fails when a port register lies more than 30 ps from its
+clock's flat mean, and it derates the three SRAMs by 10% each way, as the
+partitions' constraints do. The cmap's six internal assertions are back,
+each waiting until its module has seen a reset, as
+`eco/1.3/assertions.patch` on the copy that the released top's sign-off
+reads. The interface specification and the integration notes now give a
+fabric reset's effects, the first transfer after it, the register access
+rules and the bound on a replay's wait (plan, Replay wait). A checkout of
+commit `3c06b12` with `build/` linked to an empty folder ran `make
+signoff` to exit 0 after 6,106 s (run 027): SIGNOFF PASS at the lane, the
+cmap and the ECO's top (33 passed, `frozen` judged), every own check
+passing, and the same layouts as release 1.3 (the base's six equal to
+release 1.2's digests, and the ECO stage's inputs unchanged).
 
 Release 1.2 (commit `8bc10e5`, tag `v1.2`) added islands of spare cells at
 every level: 10 in each lane, 36 in the cmap and 6 at the top (plan, Spare
@@ -85,9 +99,10 @@ are in run 020's record and release 1.0's in run 014's. The run records are in `
 |---|---|---|---|
 | Core clock at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 0.888 ns | lane +30.0, cmap +48.6, top +19.9 ps (+20.3 in release 1.2) | sign-off |
 | Hold at FF, both modes | slack >= 0 | lane +13.1, cmap +8.3, top +5.8 ps | sign-off |
-| Flat timing across the levels, SS and FF, both modes | slack >= 0 | func: setup +2.1 ps (SS), hold +8.1 ps (FF); shift: setup +1222.4 ps (SS), hold +5.8 ps (FF) (run 026) | own flat timing |
-| Port registers against the flat mean | within 30 ps | every port group within 15.9 ps at SS and 14.8 ps at FF | own flat timing |
+| Flat timing across the levels, SS and FF, both modes, SRAMs derated 10% | slack >= 0 | func: setup +2.1 ps (SS), hold +8.1 ps (FF); shift: setup +1222.4 ps (SS), hold +5.8 ps (FF); inside the cmap +59.2 ps setup at SS (+67.3 with the 5% derate of run 026) (run 027) | own flat timing |
+| Port registers against the flat mean | within 30 ps | every port group within 15.9 ps at SS and 14.8 ps at FF (run 027) | own flat timing |
 | Throughput | 4.5 Gpixels/s | 4.5045 (4,000 pixels per 1,000 cycles) | workload run, top's goals |
+| Resolved replay-queue head to its replay or confirm, tap ports ready | at most 30 cycles (interface specification, Replay rules) | 30 by derivation (plan, Replay wait); at most 25 seen in 760 bench runs with a scratch probe (run 027) | plan; run 027 |
 | Quad to tap on a hit | at most 15 cycles | 15, the worst over the signed-off runs that time all-hit quads (10 on the workload); at most 15 in the 12 cases of `make hit-latency-misses` (release 1.0 missed 9 of them with 16 to 22, and the limit of 9 missed `stall_backlog` with 16); 15 at worst over 1,200 sweep runs | top's goals; own listed cases; run 017 |
 | Outline | near 1.2:1, fixed at RTL freeze | 220.644 x 182.250 um, 1.21:1, 40,212 um2 | plan, Floorplan; top's goals |
 | Cells | about 112,000 planned; about 62,000 corrected from trial synthesis (lane 7,800 x 4, cmap 27,000, top 3,700) | 62,393 synthesized (lane 7,970 x 4, cmap 27,008, top 3,505); 84,596 routed with repair buffers, clock trees, taps and spare cells (lane 10,522 x 4, cmap 36,695, top 5,813) | sign-off, own SLVT check |
@@ -133,7 +148,26 @@ are in run 020's record and release 1.0's in run 014's. The run records are in `
   at `3d70aa3`, lacked the patched sources and their synthesis as
   prerequisites, and the second, after the fix in `b19b783`, ran the top's
   sign-off and the own checks in the same build (run 026). A single call of
-  `b19b783` from an empty build has not been run.
+  `b19b783` itself from an empty build has not been run; a single call of
+  `3c06b12`, which builds the same layouts, passed (run 027).
+- The cmap's internal assertions are in `eco/1.3/assertions.patch`, so
+  only the released top's sign-off (its bench, gate-level runs, coverage
+  and mutants, with the cmap as RTL), the four-state check and CI's checks
+  of the released top carry them. The lane's and the cmap's own sign-off
+  runs read the frozen `rtl/` and do not. Five of the six were seen to
+  fire on a one-line break of the logic that keeps their invariant;
+  `never_full` fired only with its own bound lowered by two, because every
+  break of the fill queue that was tried was caught first by
+  `release_after_fill` or the bench (run 027).
+- The replay wait bound of 30 cycles is derived and has not been reached:
+  the scratch probe of run 027 saw at most 25, and no committed test
+  checks it. The bench's own check of a pixel's resolution counts from the
+  fill response and allows 100 cycles.
+- A parallel build (`make -j3` of the layouts from an empty build) ran the
+  top's synthesis before the lane's views existed and failed, because that
+  synthesis does not name the partitions' views as prerequisites. Serial
+  builds, `make signoff` and CI, which orders the layouts itself, are not
+  affected.
 - The ECO script's way out of DRT-1231 (taking up an untouched net's wires
   and routing again) has not run, since the router did not stop with it.
 
@@ -146,9 +180,10 @@ are in run 020's record and release 1.0's in run 014's. The run records are in `
   proof's command line kept `prlimit --cpu=9`, and mutant 9 survived in
   all three runs on a loaded machine, so the setting is not used. Tried
   again with sign-off 1.6d at `patience` 3 (run 020): the limit stayed at
-  9 s and mutant 9 survived, as it did in run 020's own draw. No own
-  check stands in, since the verdict only moves between two passing
-  figures.
+  9 s and mutant 9 survived, as it did in run 020's own draw. Tried again
+  at `patience` 10 (run 027): the proofs that set mutants aside by rule
+  still ran under `prlimit --cpu=9`, and mutant 9 survived. No own check
+  stands in, since the verdict only moves between two passing figures.
 - Surviving mutants of sign-off's draw: in the cmap, 100 (a bank's
   last-line shortcut turned off) and 104 (an admission term that never
   decides); at the top, 91 (bit 25 of the FILLS counter), which needs 2^25
@@ -223,8 +258,9 @@ are in run 020's record and release 1.0's in run 014's. The run records are in `
 - `doc/integration.rst`: what the surrounding chip must do.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `model/murphi/`: the protocol models; `runs/`: the run table and records.
-- `eco/1.3/`: release 1.3's RTL and bench patches, the ECO script, its
-  timing report and release 1.2's layout digests; `eco/eco.mk` builds it.
+- `eco/1.3/`: release 1.3's RTL and bench patches, the cmap's assertions
+  as a patch of the same copy, the ECO script, its timing report and
+  release 1.2's layout digests; `eco/eco.mk` builds it.
 
 ## Building and checking
 
