@@ -91,8 +91,8 @@ sign-off run.
 Figures are release 1.3's: the lane's and the cmap's are release 1.2's
 (run 021's sign-off of the layouts with spare cells, which run 023's clean
 `make signoff` of commit `8bc10e5` and run 026's rebuilt byte for byte),
-and the top's are those of its ECO (run 025's sign-off, which run 026's
-clean build matched), except where a row names another source. Release 1.1's figures
+and the top's are those of its ECO (run 025's sign-off, which the clean
+builds of runs 026 and 027 matched), except where a row names another source. Release 1.1's figures
 are in run 020's record and release 1.0's in run 014's. The run records are in `runs/`.
 
 | Target | Specification | Measured | Source |
