@@ -588,7 +588,7 @@ partition is the top's synchronized core reset, registered once at the top,
 and acts synchronously. ``scan_out`` is tied to 0 in the RTL and driven by
 the chains once they are stitched.
 
-``ktex_lane`` (parameter ``REWEIGHT_UNITS``, 4):
+``ktex_lane`` (parameter ``REWEIGHT_UNITS``, 4 in ``ktex_top``, or 2 as Tap generation step 8 describes):
 
 ===================== ===== ===== ==================================================
 Port                  Dir   Width Use
